@@ -1,0 +1,142 @@
+Jerome-WFS interface
+====================
+
+This manual gives what is seen at the ports of ``jerome_wfs`` and in its host-visible registers and memories. The processing behind them is in the specification (doc/spec.rst).
+
+Ports
+-----
+
+All outputs leave from registers. Inputs marked with a clock are sampled on its rising edge.
+
+================= ===== ===== ========= ==================================================================
+Port              Dir   Width Clock     Use
+================= ===== ===== ========= ==================================================================
+clk_core          in    1               core clock, 125 MHz
+clk_ring          in    1               ring clock, 25 MHz, asynchronous to clk_core
+rst_core_n        in    1     async     core reset, active low
+rst_ring_n        in    1     async     ring reset, active low
+pix_valid         in    1     clk_core  a beat is present
+pix_sof           in    1     clk_core  first beat of a frame (read only with pix_valid)
+pix_tag           in    16    clk_core  shot tag, read on the pix_sof beat
+pix_data          in    256   clk_core  16 pixels, pixel i in bits 16 i + 15 to 16 i
+raw_in_valid      in    1     clk_core  raw-frame word present
+raw_in_data       in    272   clk_core  raw-frame word
+raw_out_valid     out   1     clk_core  raw_in_valid two cycles later
+raw_out_data      out   272   clk_core  last valid raw_in_data, two cycles later
+rec_valid         out   1     clk_core  a record is offered
+rec_data          out   272   clk_core  the record
+rec_ready         in    1     clk_core  the record is taken in a cycle with rec_valid high
+slope_valid       out   1     clk_core  a slope word is offered
+slope_last        out   1     clk_core  last word of a frame's stream
+slope_data        out   64    clk_core  slope word, or the terminator of a cut stream
+slope_ready       in    1     clk_core  the word is taken in a cycle with slope_valid high
+ring_in_valid     in    1     clk_ring  a ring word is present
+ring_in_data      in    32    clk_ring  ring word
+ring_out_valid    out   1     clk_ring  a ring word is sent
+ring_out_data     out   32    clk_ring  ring word
+test_mode         in    1     static    1 in test, bypasses the reset synchronizers
+scan_en           in    1     both      1 shifts the scan chains and enables every clock gate
+scan_in           in    16    both      scan chain inputs, chains 0 to 14 on clk_core, 15 on clk_ring
+scan_out          out   16    both      scan chain outputs
+================= ===== ===== ========= ==================================================================
+
+Record and slope words
+----------------------
+
+================= ======== =========================================================
+Word              Bits     Field
+================= ======== =========================================================
+record            271:256  shot tag of the frame
+record            32m+31:  mode m, signed, 12 fraction bits (zero for m >= MODES)
+                  32m
+slope word        63:36    intensity I, unsigned
+slope word        35:18    Gy, signed 8.10
+slope word        17:0     Gx, signed 8.10
+terminator        63:0     all ones, with slope_last
+================= ======== =========================================================
+
+Ring packets
+------------
+
+The ring carries 32-bit words on valid-only links, with no backpressure. A packet is three words on consecutive valid cycles: a header and two data words (data bits 31 to 0, then 63 to 32). An idle cycle (ring_in_valid low) always lies between packets from different senders, and it restarts the node's word count, so a packet cut short is not taken for a request. The header holds:
+
+========= ================================================
+Bits      Field
+========= ================================================
+31:24     node address
+23:20     kind
+19:16     zero
+15:0      word address
+========= ================================================
+
+============ ===== ====================== ======================================================
+Kind         Code  Sent by                Data words
+============ ===== ====================== ======================================================
+WRITE        1     host                   the 64-bit value to write
+READ         2     host                   ignored
+WRITE_ACK    8     node                   the request's data words
+READ_DATA    9     node                   the value read
+BUSY         10    node                   the request's data words
+ERROR        11    node                   the request's data words
+============ ===== ====================== ======================================================
+
+A response carries the node's own address and the request's word address. A packet whose kind is WRITE or READ and whose node address is NODE_ID is taken by the node; every other packet passes through. Passing packets are delayed by two ring cycles, or by up to three more while a response is being inserted.
+
+The node holds one access at a time. A request that arrives while an access is in flight, meaning from the request's last word until its response has been sent, is answered with BUSY in its own three slots, so no host write is lost silently. While the core is in reset, or the core's reset has not yet reached the ring half of the bridge, every request is answered with ERROR in its own slots. A request that is taken leaves its slots empty. Its response (WRITE_ACK, READ_DATA, or ERROR for an address that does not exist or a write to a read-only word) is inserted later: it starts only in a cycle with no incoming word and with the node's pass-through buffer empty, and words that arrive while it is sent wait in that buffer, which holds three words. A response can therefore wait for as long as the ring is busy without an idle cycle.
+
+Address map
+-----------
+
+=============== =========================================== ====== ======
+Word address    Contents                                    Access Width
+=============== =========================================== ====== ======
+0x0000          ID: 0x4A57 in bits 31:16, version 1 in      RO     32
+                bits 15:8, MODES in bits 7:0
+0x0001          GRID_ORIGIN: x0 in bits 10:0, y0 in 26:16   RW     27
+0x0002          GRID_PITCH: px in bits 11:0, py in 27:16    RW     28
+0x0003          GRID_SIZE: nx in bits 5:0, ny in 13:8       RW     14
+0x0004          GRID_STATUS: bit 0 is 1 when the grid is    RO     1
+                legal
+0x0010          FRAMES: records produced                    RO     16
+0x0011          SHORT_FRAMES                                RO     16
+0x0012          LONG_FRAMES                                 RO     16
+0x0013          DROP_BEATS                                  RO     16
+0x0014          GRID_ERRORS                                 RO     16
+0x0015          REC_DROPS                                   RO     16
+0x0016          SLOPE_CUTS                                  RO     16
+0x1000 + 32 r   window table word of window (r, c)          RW     64
++ c
+0x2000 + 32 r   slope word of window (r, c)                 RO     64
++ c
+0x4000 + 512 m  matrix bank m, word a (m < MODES)           RW     64
++ a
+=============== =========================================== ====== ======
+
+Bits outside a register's width read as zero and are ignored on writes. Counters stop at 65,535 and clear only on a core reset. A write to a read-only word and any access to an address not in the table (including matrix banks m >= MODES and table or slope words with r >= 32 or c >= 32) is answered with ERROR and changes nothing. Reset values: GRID_ORIGIN 0, GRID_PITCH px = py = 64, GRID_SIZE nx = ny = 32, so the reset grid is the full 32 x 32 grid at pitch 64.
+
+Requests that meet
+------------------
+
+=========================================== ===================================================================
+Requests                                    Outcome
+=========================================== ===================================================================
+two packets to the node, back to back       the first is taken; the second, arriving while the first is in
+                                            flight, gets BUSY in place
+a response due while packets pass           the response waits for an idle input cycle with the buffer empty;
+                                            passing packets and the response all leave complete
+host write to a grid register and pix_sof   the write applies to a frame whose pix_sof arrives 4 or more
+                                            cycles after the write; within 3 cycles the order is free
+host write to a threshold and the frame     see the specification, Window table: rows r >= 1 from the load at
+                                            band r - 1's opening, row 0 from band 0's opening; the order is
+                                            free only against that instant
+host write to a reference or valid bit      applies to a window if it reaches the bank before the window's
+and the window's close                      close; the order is free against that instant
+host write to a matrix word during          the write takes the next free slot; the frame uses the new word
+reconstruction                              if that slot comes before the sequence reads the address, else the
+                                            old one
+host read of a slope word while the slope   returns the word in the bank at the read's slot: the old frame's
+unit writes                                 before the window's write, the new one's after
+host read of a counter and its event        the order is free; no event is lost
+core reset during an access                 ERROR response
+ring reset during an access                 no response; an access already passed to the core is still made
+=========================================== ===================================================================

@@ -1,0 +1,201 @@
+Jerome-WFS specification
+========================
+
+Jerome-WFS is the Hartmann wavefront-sensor engine of the beam-diagnostic ASIC. It takes the camera's pixel stream, sums the intensity and first moments of every window of a programmable grid, divides them into centroids, subtracts each window's reference to give slopes, and multiplies the slopes by a host-loaded least-squares matrix to give up to eight modal coefficients a frame. Each frame ends in one 272-bit record and a stream of its slopes. The block also carries the frame serializer's raw-frame path across the die. It is one flat level, ``jerome_wfs``, on IHP SG13G2, with the core clock at 125 MHz. Ports, registers and the ring protocol are given in the interface manual (doc/interface.rst).
+
+Parameters
+----------
+
+============ ======= =========================================================
+Parameter    Default Meaning
+============ ======= =========================================================
+MODES        8       mode MACs and matrix banks, 3 to 8
+NODE_ID      8'h05   the node's address on the register ring
+============ ======= =========================================================
+
+MODES is 8 in the delivered block. Twelve SRAMs are then present (two window-table banks, two slope banks, eight matrix banks), which is what the macro-area limit asks for.
+
+Frame format
+------------
+
+A frame is 2048 x 2048 pixels of 16 bits, sent row by row, 16 pixels a beat, so a row is 128 beats and a frame 262,144 beats. Beat ``b`` of a frame (counted from 0 at pix_sof) carries row ``y = b / 128`` and pixels ``x = 16 (b mod 128) + i`` for lane ``i`` = 0 to 15, pixel ``i`` in pix_data bits ``16 i + 15`` to ``16 i``. A beat is a cycle with pix_valid high. pix_sof marks beat 0 and pix_tag on that beat becomes the frame's shot tag. The stream has no backpressure and beats may have gaps between them.
+
+Grid
+----
+
+The grid has an origin (x0, y0), a pitch (px, py) and a size (nx, ny). Window (r, c), with 0 <= r < ny and 0 <= c < nx, covers the 64 x 64 pixels with ``x0 + c px <= x <= x0 + c px + 63`` and ``y0 + r py <= y <= y0 + r py + 63``. Local positions inside the window are ``lx = x - x0 - c px`` and ``ly = y - y0 - r py``, each 0 to 63.
+
+The grid is legal when all of these hold:
+
+- 64 <= px <= 2048 and 64 <= py <= 2048,
+- 1 <= nx <= 32 and 1 <= ny <= 32,
+- x0 + (nx - 1) px + 63 <= 2047 and y0 + (ny - 1) py + 63 <= 2047.
+
+GRID_STATUS shows the result for the current registers. The grid registers are sampled at each pix_sof. A frame whose pix_sof finds an illegal grid is ignored as a whole: its beats are dropped and counted in DROP_BEATS, GRID_ERRORS counts the frame, and it gives no record and no slopes. A grid register written in core cycle t applies to a pix_sof at the pixel input in cycle t + 4 or later; for a pix_sof in the three cycles before that the order is free.
+
+Window row r is band r. Because py >= 64, at most one band is open in any row and a beat touches at most two windows. Those two windows are neighbours in a row, so one has an even column and the other an odd column, and the beat splits into an even and an odd segment.
+
+Pixel value and sums
+--------------------
+
+Each pixel of a window gives ``v = max(p - T(r, c), 0)``, 16 bits, where T(r, c) is the window's threshold. Pixels outside every window are not used. Over the window:
+
+============ ====== ===============================================
+Sum          Bits   Value
+============ ====== ===============================================
+I            28     sum of v
+Sx           34     sum of v lx
+Sy           34     sum of v ly
+============ ====== ===============================================
+
+None of them can overflow (I < 2^28 since 4096 x 65535 < 2^28).
+
+Centroids and slopes
+--------------------
+
+The centroid is unsigned 6.10 fixed point, 16 bits, truncated toward zero:
+
+    Cx = floor(1024 Sx / I), Cy = floor(1024 Sy / I)
+
+Because Sx <= 63 I, Cx <= 64,512 and fits in 16 bits. The window's reference (Rx, Ry) is unsigned 6.10 too. The slopes are signed 8.10 (two's complement, 18 bits):
+
+    Gx = Cx - Rx, Gy = Cy - Ry
+
+Two cases force both slopes to zero:
+
+- I = 0. A window with no light above threshold has no centroid, and it is taken to sit on its reference (Gx = Gy = 0). Its stored intensity is 0.
+- The window's valid bit is 0. The whole slope word is 0, intensity included.
+
+The slope word of window (r, c) is 64 bits: I in bits 63 to 36, Gy in bits 35 to 18, Gx in bits 17 to 0. It is written to slope bank ``c mod 2`` at address ``16 r + c / 2`` (integer division) when band r closes.
+
+Window table
+------------
+
+Table bank ``c mod 2`` holds window (r, c) at address ``16 r + c / 2``. A word has the threshold T in bits 15 to 0, Rx in bits 31 to 16, Ry in bits 47 to 32 and the valid bit in bit 48. Bits 63 to 49 are stored and read back but unused.
+
+Thresholds come from three register sets of 32 thresholds, one for each window column:
+
+- the open set, used by every beat of the open band;
+- the next set, which holds band r + 1's thresholds while band r is open;
+- the row-0 set, a copy of row 0 of the table.
+
+When band 0 opens (the first beat of row y0 after pix_sof), the open set takes the row-0 set. When band r >= 1 opens, the open set takes the next set. Each time band r opens with r + 1 < ny, the next set starts to load row r + 1 from the table (16 reads of each bank, which end within 40 cycles while the band lasts at least 8,192). The row-0 set is loaded from the table after a core reset and is updated by every host write to a row-0 table word, in the cycle the write reaches the bank.
+
+So a table write for row r >= 1 takes effect in a frame if it reaches the bank before band r - 1 opens, and a write to row 0 takes effect if it reaches the bank before band 0 opens. References and valid bits are read when each window is drained (below), so a write takes effect for a window if it reaches the bank before that window's band closes. Outside these rules the order of a host write and a frame in flight is free: the frame then uses either the old or the new word, never a mixture within one window.
+
+Frame processing
+----------------
+
+Every stage reads the configuration of the frame whose data it holds. The front end uses a copy of the grid and tag taken at pix_sof (the front-end context). When the frame's last window closes, the tag, nx and ny are copied into the drain context, which the reconstruction, the record and the slope stream use. A new pix_sof can therefore follow the previous frame's last beat in the next cycle while that frame is still being reconstructed.
+
+A beat passes through an input register, the sixteen pixel lanes, a segmented reduction and the moment accumulators. There are two banks of 16 accumulators, one for the even window columns and one for the odd. Each holds I, Sx and Sy of the window of its column in the open band. The first beat of a window in the band's first row (ly = 0) loads the accumulator with its own sums; every other beat of the window adds to it. A frame cut short therefore leaves nothing behind. When a window's last beat of ly = 63 has been added, the window closes: its sums are passed to the divider, which computes Cx and then Cy, one division a cycle. In parallel the window's table word is read for its reference and valid bit. The slope unit then writes the slope word. At most one window closes in a beat and closes are at least four beats apart.
+
+When the last window of a frame, (ny - 1, nx - 1), has been written, reconstruction starts.
+
+Reconstruction and the record
+-----------------------------
+
+Matrix bank m holds the coefficients of mode m. The word at address ``16 r + k`` covers windows (r, 2k) and (r, 2k + 1): the x coefficient of the even window in bits 15 to 0, its y coefficient in bits 31 to 16, the odd window's x coefficient in bits 47 to 32 and its y coefficient in bits 63 to 48. Coefficients are signed Q1.15.
+
+Reconstruction reads addresses ``16 r + k`` for r = 0 to ny - 1 and k = 0 to 15, in that order, one a cycle from both slope banks and every matrix bank. In every 32 cycles of the sequence the last one issues no read and is left to the host, so reconstruction takes 16 ny + ny / 2 cycles (528 for ny = 32). Windows with c >= nx count as zero slopes, whatever the slope banks hold. Mode m is
+
+    S(m) = sum over r < ny, c < nx of Gx(r, c) Ax(m, r, c) + Gy(r, c) Ay(m, r, c)
+
+computed exactly (45-bit two's complement, 25 fraction bits, which cannot overflow since |S| < 2^43). The mode value is S / 2^13 rounded to the nearest integer, ties to the even integer, as a signed 32-bit number with 12 fraction bits. It cannot overflow.
+
+The record is 272 bits: mode m in bits 32 m + 31 to 32 m for m < MODES, zero in the slots of modes MODES to 7, and the shot tag in bits 271 to 256. It is offered on rec_data with rec_valid and leaves on a cycle with rec_valid and rec_ready both high. rec_valid and rec_data then hold until that cycle. For a full 32 x 32 grid rec_valid rises within 640 cycles of the frame's last beat at the pixel input.
+
+If a record is still waiting when the next frame's record is ready, the new record is dropped and REC_DROPS counts it. The waiting record stays as it was.
+
+Slope stream
+------------
+
+When reconstruction ends, the frame's slope words are streamed on slope_data in the order (r, c) = (0, 0), (0, 1), ..., (0, nx - 1), (1, 0), ..., (ny - 1, nx - 1), one word a transfer, with slope_last on the last. A transfer is a cycle with slope_valid and slope_ready both high, and slope_valid, slope_last and slope_data hold until it happens. A stream starts only when the previous one has ended.
+
+The stream reads the slope banks in cycles that reconstruction and the slope unit leave free. When the slope unit writes a slope bank while a stream has words not yet read from the banks, the stream is cut: the words already read are still sent, then a terminator word of all ones with slope_last set ends it, and SLOPE_CUTS counts it. No window's intensity can be all ones, so the terminator cannot be taken for a slope word. A stream that has not yet started when it would be cut is dropped whole, with no terminator, and counted too. So a slope stream held back across the next frame ends at that frame's first slope write, and that frame's own stream follows.
+
+Frame errors
+------------
+
+A frame is open from its pix_sof to its 262,144th beat or the next pix_sof, whichever comes first.
+
+================================ ================================================================
+Case                             Outcome
+================================ ================================================================
+pix_sof while a frame is open    the open frame is short: SHORT_FRAMES counts it; its open band is
+with fewer than 262,144 beats    abandoned, bands already closed keep their slopes, and no record
+                                 or stream follows unless its last window had already closed.
+                                 The new frame starts normally.
+beats after the 262,144th and    dropped; DROP_BEATS counts each beat, and LONG_FRAMES counts
+before the next pix_sof          the frame once
+beats with no frame open         dropped and counted in DROP_BEATS (after a core reset, before
+(after reset, or in an ignored   the first pix_sof, and in a frame ignored for its grid)
+frame)
+================================ ================================================================
+
+A record or stream of an earlier frame is not affected by these cases. Counters are 16 bits and stop at 65,535.
+
+Raw-frame path
+--------------
+
+raw_in_valid and raw_in_data pass through two registers to raw_out_valid and raw_out_data, so the path's latency is exactly two core cycles. The data registers load only on a valid beat, so raw_out_data holds the last valid word between beats.
+
+Clocks
+------
+
+========= ============================ ===========================================
+Clock     Period                       Domain
+========= ============================ ===========================================
+clk_core  8.0 ns (func), 20 ns (shift) everything but the ring node
+clk_ring  40 ns (func), 20 ns (shift)  ring node and the ring half of the bridge
+========= ============================ ===========================================
+
+The clocks are asynchronous. The ring bridge is the only crossing: the ring half holds an access in registers and toggles a request flag, the core half passes the flag through four flops (two synchronizing, two delaying) and, on its change, reads the held registers; the core half answers the same way with an acknowledge toggle. The modes are ``func`` (test_mode and scan_en low) and ``shift`` (both high). Wide registers take their enables through clock gates (sg13g2_slgcp_1, test enable on scan_en).
+
+Resets
+------
+
+rst_core_n and rst_ring_n are asynchronous, active low, and released through a two-flop synchronizer in their own domain. In test_mode the synchronizers are bypassed so that the reset pins drive the flops directly. Each reset must be held low for at least three clk_ring periods and at least three clk_core periods (120 ns with the functional clocks), with both clocks running. The reset of each domain is also synchronized into the other domain (two flops) and there clears its half of the bridge synchronously. The extra two delay flops on each toggle make sure the clear arrives before any toggle change that the reset caused. The minimum length follows from this chain: the other domain needs the asserted level for at least one full period of its clock plus the synchronizer's two.
+
+=================== ================================================== =====================================
+Reset               Clears                                             Keeps
+=================== ================================================== =====================================
+rst_core_n alone    every core register: configuration registers      SRAM contents; the ring node, which
+                    (to their reset values), counters, frame and band   passes packets through and answers
+                    state, accumulators, pipelines, reconstruction,    packets to this node with ERROR
+                    record and stream; the core half of the bridge.    until the core is out of reset
+                    An access in flight is answered with ERROR.
+rst_ring_n alone    the ring node and the ring half of the bridge;     every core register, the frame in
+                    the core half's request tracking. An access        flight, records and streams
+                    already passed to the core is still made, but
+                    its response is discarded.
+=================== ================================================== =====================================
+
+While its logic is in reset no port accepts a transfer: beats and raw words are ignored, rec_valid, slope_valid and raw_out_valid are low, and during a ring reset ring_in is ignored and ring_out_valid is low. The first beat, word or packet in the first cycle after a reset ends is accepted normally. After a core reset the row-0 threshold set is reloaded from the table within 40 cycles; a frame that starts earlier uses the thresholds of the reload as far as it got, so the host should wait 40 cycles after a core reset before the first pix_sof.
+
+Bank access and arbitration
+---------------------------
+
+Every SRAM is single port, read and written through a wrapper that captures read data in a register beside the pins, two cycles after the request. The engine has priority at every bank, in this order:
+
+=================== ==============================================================================
+Bank                Users, highest priority first
+=================== ==============================================================================
+window table        reference read at a window's close; threshold loads; host
+slope               slope unit write; reconstruction read; host; slope stream read
+matrix              reconstruction read; host
+=================== ==============================================================================
+
+Reconstruction leaves every 32nd cycle free, slope writes are at least four cycles apart and threshold loads take 16 cycles in a band, so a host access waits at most 32 core cycles at any bank.
+
+Floorplan and clocking
+----------------------
+
+The core is a rectangle of about 3140 x 2005 um, long side west to east, from about 3.9 mm2 of cells and SRAMs at 62% utilization (the figures are derived in the flow settings and fixed at RTL freeze). The west column holds the pixel and raw-frame entry registers at the west edge, the sixteen lanes, the reduction and the two accumulator banks. The middle column holds the slope banks as a facing pair in the north half with the divider and the slope unit between them, the window-table banks as a facing pair in the south half with the threshold registers, and the ring node and bridge at the south edge. The east region holds eight mode tiles in four rows of two, each a matrix bank in MX with its MAC above its pins, with a 40 um channel between the two SRAM columns for the north-south buses, the record register along the north edge and the raw-frame exit registers at the east edge. Macros keep a 40 um halo and stay in R0 or MX.
+
+The clocks enter on the south edge. The core tree is balanced from the die centre with at most eight loads a buffer. The SRAM clock pins hang on an earlier branch, because an SRAM's clock-to-output (6.4 to 6.6 ns at the slow corner) leaves little of the 8 ns period for the capture register. The SRAM inputs' hold is then met by delay cells at the pin edges.
+
+Test
+----
+
+Every flop outside the SRAMs is a scan flop in one of 16 chains: chains 0 to 14 on clk_core and chain 15 on clk_ring. No chain ends on the first stage of a synchronizer. scan_in[i] and scan_out[i] are chain i's ends; in the RTL scan_out is tied low and the chains are stitched after placement. In shift mode the clock gates pass the clock (test enable on scan_en) and test_mode bypasses the reset synchronizers.
