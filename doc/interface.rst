@@ -97,7 +97,7 @@ Word address    Contents                                    Access Width
 0x0003          GRID_SIZE: nx in bits 5:0, ny in 13:8       RW     14
 0x0004          GRID_STATUS: bit 0 is 1 when the grid is    RO     1
                 legal
-0x0010          FRAMES: records produced                    RO     16
+0x0010          FRAMES: records offered on rec_data         RO     16
 0x0011          SHORT_FRAMES                                RO     16
 0x0012          LONG_FRAMES                                 RO     16
 0x0013          DROP_BEATS                                  RO     16

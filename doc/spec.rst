@@ -101,7 +101,7 @@ Reconstruction reads addresses ``16 r + k`` for r = 0 to ny - 1 and k = 0 to 15,
 
     S(m) = sum over r < ny, c < nx of Gx(r, c) Ax(m, r, c) + Gy(r, c) Ay(m, r, c)
 
-computed exactly (45-bit two's complement, 25 fraction bits, which cannot overflow since |S| < 2^43). The mode value is S / 2^13 rounded to the nearest integer, ties to the even integer, as a signed 32-bit number with 12 fraction bits. It cannot overflow.
+computed exactly (45-bit two's complement, 25 fraction bits, which cannot overflow since the magnitude of S is below 2^43). The mode value is S / 2^13 rounded to the nearest integer, ties to the even integer, as a signed 32-bit number with 12 fraction bits. It cannot overflow.
 
 The record is 272 bits: mode m in bits 32 m + 31 to 32 m for m < MODES, zero in the slots of modes MODES to 7, and the shot tag in bits 271 to 256. It is offered on rec_data with rec_valid and leaves on a cycle with rec_valid and rec_ready both high. rec_valid and rec_data then hold until that cycle. For a full 32 x 32 grid rec_valid rises within 640 cycles of the frame's last beat at the pixel input.
 
@@ -112,7 +112,7 @@ Slope stream
 
 When reconstruction ends, the frame's slope words are streamed on slope_data in the order (r, c) = (0, 0), (0, 1), ..., (0, nx - 1), (1, 0), ..., (ny - 1, nx - 1), one word a transfer, with slope_last on the last. A transfer is a cycle with slope_valid and slope_ready both high, and slope_valid, slope_last and slope_data hold until it happens. A stream starts only when the previous one has ended.
 
-The stream reads the slope banks in cycles that reconstruction and the slope unit leave free. When the slope unit writes a slope bank while a stream has words not yet read from the banks, the stream is cut: the words already read are still sent, then a terminator word of all ones with slope_last set ends it, and SLOPE_CUTS counts it. No window's intensity can be all ones, so the terminator cannot be taken for a slope word. A stream that has not yet started when it would be cut is dropped whole, with no terminator, and counted too. So a slope stream held back across the next frame ends at that frame's first slope write, and that frame's own stream follows.
+The stream reads the slope banks in cycles that reconstruction and the slope unit leave free. When the slope unit writes a slope bank while a stream has words not yet read from the banks, the stream is cut: the words already read are still sent (the stream reads ahead of the consumer by at most five words, one in the output register and four in a buffer), then a terminator word of all ones with slope_last set ends it, and SLOPE_CUTS counts it. No window's intensity can be all ones, so the terminator cannot be taken for a slope word. A stream that has not yet started when it would be cut is dropped whole, with no terminator, and counted too. So a slope stream held back across the next frame ends at that frame's first slope write, and that frame's own stream follows.
 
 Frame errors
 ------------
@@ -157,19 +157,19 @@ Resets
 
 rst_core_n and rst_ring_n are asynchronous, active low, and released through a two-flop synchronizer in their own domain. In test_mode the synchronizers are bypassed so that the reset pins drive the flops directly. Each reset must be held low for at least three clk_ring periods and at least three clk_core periods (120 ns with the functional clocks), with both clocks running. The reset of each domain is also synchronized into the other domain (two flops) and there clears its half of the bridge synchronously. The extra two delay flops on each toggle make sure the clear arrives before any toggle change that the reset caused. The minimum length follows from this chain: the other domain needs the asserted level for at least one full period of its clock plus the synchronizer's two.
 
-=================== ================================================== =====================================
-Reset               Clears                                             Keeps
-=================== ================================================== =====================================
-rst_core_n alone    every core register: configuration registers      SRAM contents; the ring node, which
-                    (to their reset values), counters, frame and band   passes packets through and answers
-                    state, accumulators, pipelines, reconstruction,    packets to this node with ERROR
-                    record and stream; the core half of the bridge.    until the core is out of reset
-                    An access in flight is answered with ERROR.
-rst_ring_n alone    the ring node and the ring half of the bridge;     every core register, the frame in
-                    the core half's request tracking. An access        flight, records and streams
-                    already passed to the core is still made, but
-                    its response is discarded.
-=================== ================================================== =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 35
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - rst_core_n alone
+     - Every core register: the configuration registers (to their reset values), counters, frame and band state, accumulators, pipelines, reconstruction, record and stream, and the core half of the bridge. An access in flight is answered with ERROR.
+     - SRAM contents. The ring node, which passes packets through and answers packets to this node with ERROR until the core is out of reset.
+   * - rst_ring_n alone
+     - The ring node and the ring half of the bridge, and the core half's request tracking. An access already passed to the core is still made, but its response is discarded.
+     - Every core register, the frame in flight, records and streams.
 
 While its logic is in reset no port accepts a transfer: beats and raw words are ignored, rec_valid, slope_valid and raw_out_valid are low, and during a ring reset ring_in is ignored and ring_out_valid is low. The first beat, word or packet in the first cycle after a reset ends is accepted normally. After a core reset the row-0 threshold set is reloaded from the table within 40 cycles; a frame that starts earlier uses the thresholds of the reload as far as it got, so the host should wait 40 cycles after a core reset before the first pix_sof.
 

@@ -1,0 +1,122 @@
+Jerome-WFS verification
+=======================
+
+The block is checked against a bit-exact reference model written in Python from the specification and the interface manual. For every test case the model gives the records, the slope stream and the counters that must appear at the ports, and the testbench compares them word by word. The pixels are not stored. The testbench computes them from a formula with a per-frame seed, and the model evaluates the same formula over each window's own 64 x 64 pixels, so a case with three full frames is generated in a few seconds.
+
+Reference model
+---------------
+
+The model uses exact Python integers throughout. It follows the specification in this order: window sums over ``v = max(p - T, 0)``, centroids truncated toward zero, 18-bit slopes, the slope word with the I = 0 and invalid-window rules, the exact mode sums over windows with c < nx, rounding to the nearest integer with ties to even, and the 272-bit record. Frames are taken item by item. The grid registers are sampled at each pix_sof, and a short frame keeps the windows whose last beat it received.
+
+Records and streams are ordered against the ready schedule of the case on a coarse time scale, counted in core cycles from the first item. A slope write is placed 16 cycles after its window's last beat, and a record 16 cycles after reconstruction, which takes ``16 ny + ny / 2`` cycles. These offsets are estimates, so the generator stops with an error when an outcome (a dropped record, a cut stream) depends on two events less than 1,024 cycles apart.
+
+Pixel formula
+-------------
+
+A frame has a 16-bit seed s. Pixel (x, y) is the sum of a background of 100, a noise term of 0 to 63 taken from a 32-bit hash of x, y and s, and a diamond-shaped spot in each 64 x 64 cell. The spot's centre and amplitude move with the cell and the seed, and it falls linearly to zero at a distance of 24 pixels. All arithmetic is on unsigned 32-bit integers::
+
+   h   = (x * 0x9E3779B1 + y * 0x85EBCA77 + s * 0xC2B2AE3D) mod 2^32
+   h   = h xor (h >> 15)
+   X   = x >> 6,  Y = y >> 6
+   ox  = 16 + (5 X + 3 Y + s) mod 32
+   oy  = 16 + (7 X + 11 Y + 2 s) mod 32
+   amp = 100 + (13 X + 29 Y + 7 s) mod 2600
+   d   = |(x and 63) - ox| + |(y and 63) - oy|
+   p   = min(65535, 100 + (h and 63) + (d < 24 ? (24 - d) amp : 0))
+
+The largest value is 64,939, so the limit never applies with these constants.
+
+Case files
+----------
+
+Each case is a folder of plain hexadecimal files read by ``$readmemh``, one value a line, without comments.
+
+================ ======= ===============================================================
+File             Digits  Line
+================ ======= ===============================================================
+sizes.hex        8       setup writes, frame items, records, slope words (four lines)
+setup.hex        20      {address[15:0], data[63:0]}, written and acknowledged before
+                         the first frame
+frames.hex       16      {tag[15:0], seed[15:0], kind[1:0], count[29:0]}
+records.hex      68      an expected record, 272 bits
+slopes.hex       17      {slope_last, data[63:0]} in stream order, terminators included
+counters.hex     4       FRAMES, SHORT_FRAMES, LONG_FRAMES, DROP_BEATS, GRID_ERRORS,
+                         REC_DROPS, SLOPE_CUTS at the end of the run (seven lines)
+midframe.hex     24      {item[15:0], address[15:0], data[63:0]} after a first line
+                         with the count (8 digits)
+gapwrites.hex    24      as midframe.hex
+================ ======= ===============================================================
+
+A frame item of kind 0 is a frame of ``count`` beats with pix_sof on the first. A frame of fewer than 262,144 beats is cut by the next item's pix_sof, and a frame of more is long. Kind 1 is ``count`` beats without pix_sof, whose pixels follow the formula from beat 0. Kind 2 is an idle gap of ``count`` core cycles. Items follow in the next cycle unless a gap separates them.
+
+The item field of midframe.hex and gapwrites.hex is the zero-based line number of an item in frames.hex. A midframe write goes to a grid register while that frame runs, after its pix_sof and at least 16 cycles before its end, and applies to the next frame. A gap write may go to any writable word and is made during that idle item.
+
+Cases
+-----
+
+================ ====== ========================================================================
+Case             Frames Covers
+================ ====== ========================================================================
+workload         3      full 32 x 32 grid at pitch 64, thresholds ``120 + (r + c) mod 40``,
+                        references within a quarter pixel of the window centre, dense random
+                        matrix for all eight modes, frames back to back
+grid_edges       3      odd pitches with windows on the right and bottom edges, then one
+                        column (nx = 1, ny = 32) and one row (nx = 32, ny = 1) set by midframe
+                        writes, stale slopes in columns c >= nx
+thresholds       2      a different threshold in every window (0, inside the background, inside
+                        the spot, near the peak), bands back to back, then origin (32, 32) and
+                        size 31 x 31 with a new tag
+zero_invalid     1      I = 0 from a threshold of 65535 or exactly at the peak, valid bit 0,
+                        both mixed over rows and column parities, junk in table bits 63 to 49,
+                        references of 0 and 65535, and exact rounding ties
+frame_errors     6      orphan beats, a frame cut inside band 2, a frame cut after its last
+                        window, a long frame, a frame ignored for an illegal grid
+backpressure     3      a record dropped while the first waits, a stream cut with its
+                        terminator
+row0_rewrite     2      every threshold of rows 0 to 3 rewritten between two frames
+================ ====== ========================================================================
+
+No case has more than three complete frames. The expected results are:
+
+================ ======= ====== ====== ====== ====== ====== ====== ====== ======
+Case             Records Slope  FRAMES SHORT  LONG   DROP   GRID   REC    SLOPE
+                         words         FRAMES FRAMES BEATS  ERRORS DROPS  CUTS
+================ ======= ====== ====== ====== ====== ====== ====== ====== ======
+workload         3       3072   3      0      0      0      0      0      0
+grid_edges       3       400    3      0      0      0      0      0      0
+thresholds       2       1985   2      0      0      0      0      0      0
+zero_invalid     1       512    1      0      0      0      0      0      0
+frame_errors     4       512    4      2      1      4700   1      0      0
+backpressure     2       515    3      0      0      0      0      1      1
+row0_rewrite     2       256    2      0      0      0      0      0      0
+================ ======= ====== ====== ====== ====== ====== ====== ====== ======
+
+In grid_edges the origin (37, 21) cannot reach both edges with pitches 97 and 131, so the first frame uses origin (44, 19) and size 21 x 16, which ends exactly at x = 2047 and y = 2047. The second frame is the column at x0 = 1984 and the third the row at y0 = 1984.
+
+In zero_invalid, modes 0 to 5 each take one window whose reference is chosen so that the mode sum is exactly 0.5, 1.5 or 2.5 units of the last place, with both signs. The expected values are 0, 2, 0, -2, 2 and -2. The other coefficients of these modes sit only on windows with I = 0 or the valid bit 0, so any slope that leaks from them breaks a tie.
+
+The frame_errors grid is 32 x 4, so a complete frame's last window closes at row 255. The items are 1,000 orphan beats, a good frame, a frame cut in row 160 (no record), a frame cut in row 300 (record and stream, counted short), a long frame with 500 extra beats, and a good frame during which the origin moves to x0 = 1. The grid then ends at x = 2048, so the next frame of 3,000 beats is ignored. 200 orphan beats close the run.
+
+In backpressure the bench holds rec_ready and slope_ready low from the first cycle of the run to the third frame's pix_sof and high from that cycle on. The grid is 32 x 8, so each frame's record is ready near row 512. The first record waits and the second is dropped. The first stream is cut at the second frame's first slope write. It sends the two words it had already read, then the terminator, and the second and third frames' streams follow whole.
+
+In row0_rewrite the thresholds of rows 0 to 3 change in a gap of 20,000 cycles between the frames, and the second frame uses the new values in every row. The 128 ring writes take about 60 core cycles each, so rows 0 and 1 must be written within the gap, while rows 2 and 3 have until bands 1 and 2 of the second frame open.
+
+Interpretations
+---------------
+
+The specification leaves these points open, and the expected files follow the reading given here.
+
+- FRAMES counts every record produced, including a record dropped under REC_DROPS (Jerome-WFS interface, Address map, "FRAMES: records produced").
+- A cut stream sends exactly two words read ahead of slope_ready before its terminator (Jerome-WFS specification, Slope stream, "the words already read are still sent"). The number is the constant ``STREAM_AHEAD`` of the model and must match the design's stream buffer.
+- A frame ignored for its grid is not open. Beats without pix_sof after it are dropped without a LONG_FRAMES count, and its own pix_sof still ends an open frame as short.
+- Beats without pix_sof after a complete frame are that frame's extra beats and count as a long frame.
+
+Model self-test
+---------------
+
+The self-test compares the model with direct formulas written separately from the specification: single pixels and rows, window sums and slope words over whole windows, truncation of the centroid, 18-bit negative slopes, rounding of 2,000 random sums and of the ties at 0.5, 1.5 and 2.5 of both signs, the grid mask with junk words in columns c >= nx, the record layout, the stream order, grid legality at the edges, register masks, frame errors, a record drop with a stream cut, and counter saturation. Three further tests break one rule at a time (half-up rounding, an ignored valid bit, a missing grid mask) and pass only when the checks report a mismatch.
+
+Regenerating the cases
+----------------------
+
+The case folders are generated by model/make_cases.py and committed with it. They are never edited by hand. ``make cases`` regenerates all of them, and ``make model-test`` runs the self-test. The generator is deterministic, and a run of the seven cases takes under ten seconds on four processes.
