@@ -50,6 +50,7 @@ module jw_centroid_div (
   wire drain_valid;
   wire window_clk;
 
+  // the banks hold their drain words at zero outside the valid cycle
   assign drain_valid = drain_even_valid | drain_odd_valid;
 
   jw_clock_gate u_cg_window (
@@ -64,9 +65,9 @@ module jw_centroid_div (
   reg [33:0] window_sy;
 
   always @(posedge window_clk) begin
-    window_i <= drain_even_valid ? drain_even_i : drain_odd_i;
-    window_sx <= drain_even_valid ? drain_even_sx : drain_odd_sx;
-    window_sy <= drain_even_valid ? drain_even_sy : drain_odd_sy;
+    window_i <= drain_even_i | drain_odd_i;
+    window_sx <= drain_even_sx | drain_odd_sx;
+    window_sy <= drain_even_sy | drain_odd_sy;
   end
 
   reg [4:0] window_row;
@@ -76,8 +77,8 @@ module jw_centroid_div (
 
   always @(posedge clk) begin
     if (drain_valid) begin
-      window_row <= drain_even_valid ? drain_even_row : drain_odd_row;
-      window_col <= drain_even_valid ? drain_even_col : drain_odd_col;
+      window_row <= drain_even_row | drain_odd_row;
+      window_col <= drain_even_col | drain_odd_col;
     end
   end
 
@@ -86,8 +87,8 @@ module jw_centroid_div (
       window_final <= 1'b0;
       window_zero <= 1'b0;
     end else if (drain_valid) begin
-      window_final <= drain_even_valid ? drain_even_final : drain_odd_final;
-      window_zero <= drain_even_valid ? ~|drain_even_i : ~|drain_odd_i;
+      window_final <= drain_even_final | drain_odd_final;
+      window_zero <= ~|(drain_even_i | drain_odd_i);
     end
   end
 
