@@ -80,7 +80,7 @@ BUSY         10    node                   the request's data words
 ERROR        11    node                   the request's data words
 ============ ===== ====================== ======================================================
 
-A response carries the node's own address and the request's word address. A packet whose kind is WRITE or READ and whose node address is NODE_ID is taken by the node; every other packet passes through. Passing packets are delayed by two ring cycles, or by up to three more while a response is being inserted.
+A response carries the node's own address and the request's word address. A packet whose kind is WRITE or READ and whose node address is NODE_ID is taken by the node; every other packet passes through. Passing packets are delayed by two ring cycles, or by up to two more while a response is being inserted.
 
 The node holds one access at a time. A request that arrives while an access is in flight, meaning from the request's last word until its response has been sent, is answered with BUSY in its own three slots, so no host write is lost silently. While the core is in reset, or the core's reset has not yet reached the ring half of the bridge, every request is answered with ERROR in its own slots. A request that is taken leaves its slots empty. Its response (WRITE_ACK, READ_DATA, or ERROR for an address that does not exist or a write to a read-only word) is inserted later: it starts only in a cycle with no incoming word and with the node's pass-through buffer empty, and words that arrive while it is sent wait in that buffer, which holds three words. A response can therefore wait for as long as the ring is busy without an idle cycle.
 

@@ -80,8 +80,29 @@ module jw_mode_mac #(
   reg host_read_done_c4;
 
   wire host_issue;
+  wire host_take;
 
   assign host_issue = host_pending & ~engine_read_c0;
+  assign host_take = hb_start & (hb_target == TARGET);
+
+  // the host fields cross the die, so the tile takes its own copy
+  reg  [8:0]  host_addr;
+  reg         host_we;
+  reg  [63:0] host_wdata;
+  wire        host_clk;
+
+  jw_clock_gate u_cg_host (
+    .clk     (clk),
+    .enable  (host_take),
+    .scan_en (scan_en),
+    .gclk    (host_clk)
+  );
+
+  always @(posedge host_clk) begin
+    host_addr <= hb_addr;
+    host_we <= hb_we;
+    host_wdata <= hb_wdata;
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,13 +116,13 @@ module jw_mode_mac #(
       host_read_done_c3 <= 1'b0;
       host_read_done_c4 <= 1'b0;
     end else begin
-      if (hb_start && hb_target == TARGET) begin
+      if (host_take) begin
         host_pending <= 1'b1;
       end else if (host_issue) begin
         host_pending <= 1'b0;
       end
       host_issued <= host_issue;
-      host_read_issued <= host_issue & ~hb_we;
+      host_read_issued <= host_issue & ~host_we;
       hb_done <= host_issued;
       host_read_done_c0 <= host_read_issued;
       host_read_done_c1 <= host_read_issued;
@@ -115,17 +136,17 @@ module jw_mode_mac #(
   wire [63:0] bank_rdata;
   wire [8:0]  bank_addr;
 
-  assign bank_addr[4:0] = engine_read_c1 ? engine_address[4:0] : hb_addr[4:0];
-  assign bank_addr[8:5] = engine_read_c2 ? engine_address[8:5] : hb_addr[8:5];
+  assign bank_addr[4:0] = engine_read_c1 ? engine_address[4:0] : host_addr[4:0];
+  assign bank_addr[8:5] = engine_read_c2 ? engine_address[8:5] : host_addr[8:5];
 
   jw_sram_512x64 u_bank (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .en      (engine_read_c0 | host_pending),
-    .we      (host_issue & hb_we),
+    .we      (host_issue & host_we),
     .addr    (bank_addr),
-    .wdata   (hb_wdata),
+    .wdata   (host_wdata),
     .rdata   (bank_rdata),
     .rvalid  ()
   );
