@@ -30,9 +30,7 @@ module jw_mode_mac #(
   localparam [44:0] ROW_CONSTANT = 45'h1FFA_AAB0_0000;
 
   // engine request, registered beside the bank
-  reg       engine_read_c0;
-  reg       engine_read_c1;
-  reg       engine_read_c2;
+  reg       engine_read;
   reg [8:0] engine_address;
   reg       engine_first;
   reg       engine_last;
@@ -43,9 +41,7 @@ module jw_mode_mac #(
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      engine_read_c0 <= 1'b0;
-      engine_read_c1 <= 1'b0;
-      engine_read_c2 <= 1'b0;
+      engine_read <= 1'b0;
       engine_first <= 1'b0;
       engine_last <= 1'b0;
       fetch_first <= 1'b0;
@@ -53,9 +49,7 @@ module jw_mode_mac #(
       data_first <= 1'b0;
       data_last <= 1'b0;
     end else begin
-      engine_read_c0 <= mac_rd;
-      engine_read_c1 <= mac_rd;
-      engine_read_c2 <= mac_rd;
+      engine_read <= mac_rd;
       engine_first <= mac_first;
       engine_last <= mac_last;
       fetch_first <= engine_first;
@@ -82,7 +76,7 @@ module jw_mode_mac #(
   wire host_issue;
   wire host_take;
 
-  assign host_issue = host_pending & ~engine_read_c0;
+  assign host_issue = host_pending & ~engine_read;
   assign host_take = hb_start & (hb_target == TARGET);
 
   // the host fields cross the die, so the tile takes its own copy
@@ -136,14 +130,14 @@ module jw_mode_mac #(
   wire [63:0] bank_rdata;
   wire [8:0]  bank_addr;
 
-  assign bank_addr[4:0] = engine_read_c1 ? engine_address[4:0] : host_addr[4:0];
-  assign bank_addr[8:5] = engine_read_c2 ? engine_address[8:5] : host_addr[8:5];
+  assign bank_addr[4:0] = engine_read ? engine_address[4:0] : host_addr[4:0];
+  assign bank_addr[8:5] = engine_read ? engine_address[8:5] : host_addr[8:5];
 
   jw_sram_512x64 u_bank (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .en      (engine_read_c0 | host_pending),
+    .en      (engine_read | host_pending),
     .we      (host_issue & host_we),
     .addr    (bank_addr),
     .wdata   (host_wdata),
