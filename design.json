@@ -23,26 +23,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "clk_ring", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "jerome_wfs_tb",
-    "files": ["tb/jerome_wfs_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/jerome_wfs_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=grid_edges",
+      "+test=thresholds",
+      "+test=zero_invalid",
+      "+test=frame_errors",
+      "+test=backpressure",
+      "+test=row0_rewrite",
+      "+test=host_traffic",
+      "+test=resets",
+      "+test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/jwfs_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/jerome_wfs_func.sdc"]},
-  "goal": {"figure": "bench_record_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Scalable High-Radix Montgomery Multiplier (thesis)"]}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/jerome_wfs_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_record_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Scalable High-Radix Montgomery Multiplier (thesis)"
+    ]
+  }
 }

@@ -91,7 +91,10 @@ def pixel_row(y, left, seed, width=WINDOW):
             continue
         reach = 23 - dy
         centre = (cell_x << 6) + ox
-        for x in range(max(left, centre - reach), min(left + width, centre + reach + 1)):
+        # a spot lights only the pixels of its own cell
+        first = max(left, centre - reach, cell_x << 6)
+        last = min(left + width, centre + reach + 1, (cell_x + 1) << 6)
+        for x in range(first, last):
             d = abs(x - centre) + dy
             row[x - left] = min(0xFFFF, row[x - left] + (24 - d) * amp)
     return row

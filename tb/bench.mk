@@ -1,0 +1,85 @@
+# bench runs, from the project root: make -f tb/bench.mk bench (or include this file)
+
+BENCH_RUNS ?= workload grid_edges thresholds zero_invalid frame_errors backpressure row0_rewrite \
+              host_traffic resets reset_random
+BENCH_THREADS ?= 4
+BENCH_BUILD ?= build/tb
+BENCH_PERIOD_NS ?= 8
+BENCH_SEED ?= 1
+
+BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_MODELS = $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_SOURCES = $(BENCH_MODELS) $(BENCH_RTL) tb/jerome_wfs_tb.sv
+BENCH_HEADERS = $(wildcard tb/*.svh)
+BENCH_CASES = $(wildcard tests/cases/*/*.hex)
+
+# plusargs beyond +test; reset_random starts from random register values
+bench_args_reset_random = +seed=3 +verilator+rand+reset+2 +verilator+seed+3
+bench_random_start_reset_random = 1
+
+BENCH_BINARY = $(BENCH_BUILD)/verilator/jerome_wfs_tb
+BENCH_WARNINGS = -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY
+
+# the verdict is the last line before the simulator's own closing lines
+bench_verdict = sed -e '/^- /d' -e '/^\s*$$/d' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(1)
+
+.PHONY: bench bench-build bench-sim $(addprefix bench-,$(BENCH_RUNS)) $(addprefix bench-sim-,$(BENCH_RUNS))
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_HEADERS)
+	@mkdir -p $(BENCH_BUILD)/verilator
+	verilator --binary --timing -j $(BENCH_THREADS) $(BENCH_WARNINGS) -DFUNCTIONAL -Itb \
+	  --top-module jerome_wfs_tb --Mdir $(BENCH_BUILD)/verilator -o jerome_wfs_tb \
+	  $(BENCH_SOURCES) > $(BENCH_BUILD)/verilator.log 2>&1 || (tail -n 40 $(BENCH_BUILD)/verilator.log; exit 1)
+
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BINARY) $(BENCH_CASES)
+	@start=$$(date +%s.%N); \
+	$(BENCH_BINARY) +test=$* $(bench_args_$*) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$*.log 2>&1; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	if $(call bench_verdict,$(BENCH_BUILD)/$*.log); then \
+	  printf '%-14s PASS %6.1f s\n' $* $$seconds; \
+	else \
+	  printf '%-14s FAIL %6.1f s  (%s)\n' $* $$seconds $(BENCH_BUILD)/$*.log; exit 1; \
+	fi
+
+bench: $(BENCH_BINARY)
+	@passed=0; failed=0; start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	  if $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) bench-$$run; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	printf 'all runs %.1f s\n' $$(echo "$$(date +%s.%N) - $$start" | bc); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the simulator's command comes from the tool include in tools/:
+# $(call bench_simulate,FILE_LIST,TOP,SEED,PLUSARGS,RANDOM_START)
+$(BENCH_BUILD)/files.f: $(BENCH_SOURCES) $(BENCH_HEADERS)
+	@mkdir -p $(BENCH_BUILD)
+	printf '%s\n' -DFUNCTIONAL -Itb $(BENCH_SOURCES) > $@
+
+$(addprefix bench-sim-,$(BENCH_RUNS)): bench-sim-%: $(BENCH_BUILD)/files.f $(BENCH_CASES)
+	@test -n "$(bench_simulate)" || (echo "bench_simulate is not defined: include the simulator's make file from tools/"; exit 1)
+	@start=$$(date +%s.%N); \
+	$(call bench_simulate,$(BENCH_BUILD)/files.f,jerome_wfs_tb,$(BENCH_SEED),+test=$* $(bench_args_$*) +period_ns=$(BENCH_PERIOD_NS),$(bench_random_start_$*)) \
+	  > $(BENCH_BUILD)/sim-$*.log 2>&1; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	if $(call bench_verdict,$(BENCH_BUILD)/sim-$*.log); then \
+	  printf '%-14s PASS %6.1f s (simulator)\n' $* $$seconds; \
+	else \
+	  printf '%-14s FAIL %6.1f s (simulator, %s)\n' $* $$seconds $(BENCH_BUILD)/sim-$*.log; exit 1; \
+	fi
+
+bench-sim:
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  if $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) bench-sim-$$run; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
