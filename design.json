@@ -78,7 +78,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/settings.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/jerome_wfs_func.sdc"
     ]

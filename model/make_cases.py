@@ -14,6 +14,25 @@ CASE_FILES = ("sizes.hex", "setup.hex", "frames.hex", "records.hex",
               "slopes.hex", "counters.hex", "midframe.hex", "gapwrites.hex")
 
 
+# bench time at clk_core 8 ns, in core cycles: a setup write takes about 30
+# with the ring at 10 ns, a write during an item about 90 with the ring at
+# 40 ns, and a run ends with about 5,000 for the last outputs, an idle wait
+# and the counter reads. all runs together must stay within the simulator's
+# time limit, so each case has a budget
+SETUP_WRITE_CYCLES = 30
+ITEM_WRITE_CYCLES = 90
+RUN_END_CYCLES = 5000
+CYCLE_BUDGET = {
+    "workload": 700_000,
+    "grid_edges": 360_000,
+    "thresholds": 460_000,
+    "zero_invalid": 80_000,
+    "frame_errors": 360_000,
+    "backpressure": 200_000,
+    "row0_rewrite": 120_000,
+}
+
+
 class Sequence:
     # xorshift64*, so the cases do not depend on the library's generator
     def __init__(self, seed):
@@ -100,7 +119,14 @@ def centroid_of(seed, grid, r, c, threshold):
     return model.centroid(moment_x, intensity), model.centroid(moment_y, intensity)
 
 
-# full grid under load: three complete frames back to back, thresholds
+# beats up to the last window's close, then room for the record and the
+# stream before the next pix_sof cuts the frame short
+def record_beats(grid, tail=256):
+    last = grid.close_beat(grid.ny - 1, grid.nx - 1) + 1
+    return last + 16 * grid.ny + grid.ny // 2 + grid.nx * grid.ny + tail
+
+
+# full grid under load: two complete frames back to back, thresholds
 # 120 + (r + c) mod 40, references within a quarter pixel of the window
 # centre and a dense matrix for all modes
 def workload():
@@ -115,42 +141,45 @@ def workload():
 
     case.setup += table_writes(32, entry)
     case.setup += matrix_writes(32, random_matrix(rng))
-    case.items = [frame(0x1001, 1), frame(0x1002, 2), frame(0x1003, 3)]
+    case.items = [frame(0x1001, 1), frame(0x1002, 2)]
     return case
 
 
-# windows on the right and bottom edges with odd pitches. x0 = 37, y0 = 21
-# reach neither edge with px = 97 and py = 131, so the origin moves to the
-# nearest one that does, x0 = 44 (nx = 21) and y0 = 19 (ny = 16). the
-# second frame is one column at the right edge (nx = 1, ny = 32), the third
-# one row at the bottom (nx = 32, ny = 1), both set by midframe writes.
-# stale slopes of the first frame in columns c >= nx check the mask.
+# windows on the right and bottom edges with odd pitches and an origin off
+# the 16-pixel beat grid: 21 x 8 at pitch 97 x 271 from (44, 87) ends at
+# x = 2047 and y = 2047, so the frame runs to its last beat. a midframe
+# write then gives one row (ny = 1) at y0 = 3, and another one column
+# (nx = 1, ny = 2) at the right edge, where the first frame's slopes are
+# stale in columns c >= nx. the row frame is cut once its stream is out.
 def grid_edges():
     rng = Sequence(0x2002)
     case = Case("grid_edges")
-    first = Grid(44, 19, 97, 131, 21, 16)
-    column = Grid(1984, 0, 64, 64, 1, 32)
-    row = Grid(0, 1984, 64, 64, 32, 1)
-    for grid in (first, column, row):
-        assert grid.legal()
-        assert grid.x0 + (grid.nx - 1) * grid.px + 63 == 2047
-        assert grid.y0 + (grid.ny - 1) * grid.py + 63 == 2047
+    first = Grid(44, 87, 97, 271, 21, 8)
+    row = Grid(0, 3, 64, 64, 32, 1)
+    column = Grid(1984, 0, 64, 64, 1, 2)
+    assert first.legal() and row.legal() and column.legal()
+    assert first.x0 % 16 and first.y0 % 16
+    assert first.x0 + (first.nx - 1) * first.px + 63 == 2047
+    assert first.y0 + (first.ny - 1) * first.py + 63 == 2047
+    assert row.x0 + (row.nx - 1) * row.px + 63 == 2047 == column.x0 + 63
 
     case.setup += grid_writes(first)
-    case.setup += table_writes(32, lambda r, c: TableEntry(
+    case.setup += table_writes(first.ny, lambda r, c: TableEntry(
         rng.between(110, 200), rng.between(16384, 49152), rng.between(16384, 49152), 1))
-    case.setup += matrix_writes(32, random_matrix(rng))
-    case.items = [frame(0x2001, 4), frame(0x2002, 5), frame(0x2003, 6)]
-    case.midframe = ([(0, address, data) for address, data in grid_writes(column)]
-                     + [(1, address, data) for address, data in grid_writes(row)])
+    case.setup += matrix_writes(first.ny, random_matrix(rng))
+    case.items = [frame(0x2001, 4), frame(0x2002, 5, record_beats(row)),
+                  frame(0x2003, 6, record_beats(column))]
+    case.midframe = ([(0, address, data) for address, data in grid_writes(row)]
+                     + [(1, address, data) for address, data in grid_writes(column)])
     return case
 
 
 # a different threshold in every window of the full grid (py = 64, bands
 # back to back): 0 in window (0, 0), below and inside the background,
 # inside the spot, a few steps of the amplitude under the peak, and one
-# under the peak so that a single pixel is left. the second frame moves the
-# origin to (32, 32) and the size to 31 x 31, and its tag changes.
+# under the peak so that a single pixel is left. the second frame follows
+# back to back with a new tag, origin (40, 24) and size 31 x 2, and is cut
+# once its stream is out.
 def thresholds():
     rng = Sequence(0x3003)
     case = Case("thresholds")
@@ -184,42 +213,44 @@ def thresholds():
     case.setup += table_writes(32, entry)
     assert len(used) == 1024
     case.setup += matrix_writes(32, random_matrix(rng))
-    moved = Grid(32, 32, 64, 64, 31, 31)
-    case.items = [frame(0x3001, seed), frame(0x3002, seed + 1)]
+    moved = Grid(40, 24, 64, 64, 31, 2)
+    assert moved.legal()
+    case.items = [frame(0x3001, seed), frame(0x3002, seed + 1, record_beats(moved))]
     origin, _, size = moved.registers()
     case.midframe = [(0, model.ADDR_GRID_ORIGIN, origin), (0, model.ADDR_GRID_SIZE, size)]
     return case
 
 
 # windows with I = 0 (threshold 65535, or exactly the peak) and windows with
-# the valid bit 0, spread over rows and both column parities, with junk in
-# the unused table bits. modes 0 to 5 each see one window whose reference
-# is set so that the mode lands exactly on a half (+-0.5, +-1.5, +-2.5).
-# their other coefficients sit on zero and invalid windows only. modes 6
-# and 7 are dense.
+# the valid bit 0, spread over the four rows and both column parities, with
+# junk in the unused table bits. modes 0 to 5 each see one window whose
+# reference is set so that the mode lands exactly on a half (+-0.5, +-1.5,
+# +-2.5). their other coefficients sit on zero and invalid windows only.
+# modes 6 and 7 are dense.
 TIES = (  # mode, window, axis, coefficient, slope, expected mode value
-    (0, (1, 2), "x", 1, 4096, 0),
-    (1, (2, 5), "y", 1, 12288, 2),
-    (2, (4, 10), "x", -1, 4096, 0),
-    (3, (7, 13), "y", 1, -12288, -2),
-    (4, (9, 16), "x", 1, 20480, 2),
-    (5, (12, 22), "y", -5, 4096, -2),
+    (0, (0, 2), "x", 1, 4096, 0),
+    (1, (1, 5), "y", 1, 12288, 2),
+    (2, (2, 10), "x", -1, 4096, 0),
+    (3, (3, 13), "y", 1, -12288, -2),
+    (4, (1, 16), "x", 1, 20480, 2),
+    (5, (2, 23), "y", -5, 4096, -2),
 )
 
 
 def zero_invalid():
     rng = Sequence(0x4004)
     case = Case("zero_invalid")
-    grid = Grid(0, 512, 64, 64, 32, 16)
+    grid = Grid(0, 0, 64, 64, 32, 4)
     seed = 9
-    zero = {(r, c) for r in range(16) for c in range(32) if (3 * r + c) % 7 == 0}
-    invalid = {(r, c) for r in range(16) for c in range(32) if (r + 5 * c) % 9 == 4}
-    at_peak = {(r, c) for r in range(16) for c in range(32) if (2 * r + 3 * c) % 23 == 5}
+    windows = set(grid.windows())
+    zero = {(r, c) for r, c in windows if (3 * r + c) % 7 == 0}
+    invalid = {(r, c) for r, c in windows if (r + 5 * c) % 9 == 4}
+    at_peak = {(r, c) for r, c in windows if (2 * r + 3 * c) % 23 == 5}
     ties = {window: (mode, axis, coeff, slope) for mode, window, axis, coeff, slope, _ in TIES}
     assert zero & invalid and not set(ties) & (zero | invalid | at_peak)
-    for windows in (zero, invalid, at_peak):
-        assert {c % 2 for _, c in windows} == {0, 1}
-        assert len({r for r, _ in windows}) >= 8
+    for group in (zero, invalid, at_peak):
+        assert {c % 2 for _, c in group} == {0, 1}
+        assert len({r for r, _ in group}) >= 3
 
     def entry(r, c):
         valid = 0 if (r, c) in invalid else 1
@@ -252,84 +283,86 @@ def zero_invalid():
         return 0, 0
 
     case.setup += grid_writes(grid)
-    case.setup += table_writes(16, entry)
-    case.setup += matrix_writes(16, coeff)
-    case.items = [frame(0x4001, seed)]
+    case.setup += table_writes(grid.ny, entry)
+    case.setup += matrix_writes(grid.ny, coeff)
+    case.items = [frame(0x4001, seed, record_beats(grid))]
     return case
 
 
-# frame errors on a 32 x 4 grid: orphan beats before the first pix_sof,
-# a good frame, a frame cut in the middle of band 2 (no record), a frame
-# cut after its last window closed (record and stream, still short), a
-# long frame, and a good frame during which the origin moves to x0 = 1, one
-# pixel past the right edge, so that the next frame is ignored for its
-# grid. orphan beats after the ignored frame are dropped too.
+# frame errors on a 32 x 2 grid, each followed by a frame whose record and
+# stream are checked: orphan beats before the first pix_sof, then a long
+# frame with 500 extra beats, a good frame, a frame cut in the middle of
+# band 1 (no record), a good frame during which the origin moves to x0 = 1,
+# one pixel past the right edge, a frame ignored for that grid during which
+# the origin moves back, orphan beats, and a last good frame. the good
+# frames are cut once their streams are out, so they count as short.
 def frame_errors():
     rng = Sequence(0x5005)
     case = Case("frame_errors")
-    grid = Grid(0, 0, 64, 64, 32, 4)
-    illegal = Grid(1, 0, 64, 64, 32, 4)
+    grid = Grid(0, 0, 64, 64, 32, 2)
+    illegal = Grid(1, 0, 64, 64, 32, 2)
     assert not illegal.legal()
 
     case.setup += grid_writes(grid)
-    case.setup += table_writes(4, lambda r, c: TableEntry(
+    case.setup += table_writes(grid.ny, lambda r, c: TableEntry(
         rng.between(110, 200), rng.between(16384, 49152), rng.between(16384, 49152), 1))
-    case.setup += matrix_writes(4, random_matrix(rng))
+    case.setup += matrix_writes(grid.ny, random_matrix(rng))
 
-    band_two = (2 * 64 + 32) * 128 + 50
-    after_last = 300 * 128 + 7
-    assert grid.close_beat(1, 31) < band_two < grid.close_beat(2, 0)
-    assert grid.close_beat(3, 31) < after_last
+    good = record_beats(grid)
+    band_one = (64 + 32) * 128 + 50
+    assert grid.close_beat(0, 31) < band_one < grid.close_beat(1, 0)
     case.items = [
         orphans(11, 1000),
         gap(40),
-        frame(0x5001, 11),
-        frame(0x5002, 12, band_two),
-        frame(0x5003, 13, after_last),
-        frame(0x5004, 14, FRAME_BEATS + 500),
-        gap(100),
-        frame(0x5005, 15),
-        frame(0x5006, 16, 3000),
+        frame(0x5001, 12, FRAME_BEATS + 500),
+        frame(0x5002, 13, good),
+        frame(0x5003, 14, band_one),
+        frame(0x5004, 15, good),
+        frame(0x5005, 16, 3000),
         orphans(17, 200),
+        frame(0x5006, 18, good),
     ]
-    case.midframe = [(7, model.ADDR_GRID_ORIGIN, illegal.registers()[0])]
+    case.midframe = [(5, model.ADDR_GRID_ORIGIN, illegal.registers()[0]),
+                     (6, model.ADDR_GRID_ORIGIN, grid.registers()[0])]
     return case
 
 
-# output backpressure on a 32 x 8 grid, three frames back to back.
+# output backpressure on a 32 x 2 grid, three frames back to back.
 # the bench holds rec_ready and slope_ready low from the first cycle of the
 # run up to the third frame's pix_sof, and high from that cycle on. the
 # first record waits and the second is dropped. the first stream has read
 # STREAM_AHEAD words when the second frame's first slope write cuts it, so
 # it sends those and the terminator once slope_ready rises, and the second
-# and third frames' streams follow whole.
+# and third frames' streams follow whole. the second frame runs long enough
+# past its record for the drop to be clear of the release.
 def backpressure():
     rng = Sequence(0x6006)
     case = Case("backpressure")
-    grid = Grid(0, 0, 64, 64, 32, 8)
+    grid = Grid(0, 0, 64, 64, 32, 2)
     case.setup += grid_writes(grid)
-    case.setup += table_writes(8, lambda r, c: TableEntry(
+    case.setup += table_writes(grid.ny, lambda r, c: TableEntry(
         rng.between(110, 200), rng.between(16384, 49152), rng.between(16384, 49152), 1))
-    case.setup += matrix_writes(8, random_matrix(rng))
-    case.items = [frame(0x6001, 21), frame(0x6002, 22), frame(0x6003, 23)]
-    third_sof = 2 * FRAME_BEATS
+    case.setup += matrix_writes(grid.ny, random_matrix(rng))
+    first, second = record_beats(grid), record_beats(grid, 1500)
+    case.items = [frame(0x6001, 21, first), frame(0x6002, 22, second),
+                  frame(0x6003, 23, record_beats(grid))]
+    third_sof = first + second
     case.rec_low = [(0, third_sof - 1)]
     case.slope_low = [(0, third_sof - 1)]
     return case
 
 
-# host writes between frames: every threshold of rows 0 to 3 changes from
-# T1 to T2 in the idle gap between two complete frames, and the second frame
-# must use T2 in every row, row 0 included (its set follows host writes).
-# the gap is 20,000 cycles because 128 ring writes take about 60 core
-# cycles each at the 25 MHz ring clock. rows 0 and 1 must be written within
-# the gap, and rows 2 and 3 before bands 1 and 2 of the second frame open.
+# host writes between frames: every threshold of rows 0 and 1 changes from
+# T1 to T2 in the idle gap between two frames, and the second frame must use
+# T2 in both rows, row 0 included (its set follows host writes). the 64
+# ring writes take about 90 core cycles each at the 25 MHz ring clock, and
+# all of them must land in the gap: row 1 loads when band 0 opens.
 def row0_rewrite():
     rng = Sequence(0x7007)
     case = Case("row0_rewrite")
-    grid = Grid(0, 0, 64, 64, 32, 4)
+    grid = Grid(0, 0, 64, 64, 32, 2)
     refs = {(r, c): (rng.between(16384, 49152), rng.between(16384, 49152))
-            for r in range(4) for c in range(32)}
+            for r, c in grid.windows()}
 
     def first(r, c):
         return TableEntry(110 + 7 * (32 * r + c), *refs[(r, c)], 1)
@@ -338,10 +371,11 @@ def row0_rewrite():
         return TableEntry(1000 + 11 * (32 * r + c), *refs[(r, c)], 1)
 
     case.setup += grid_writes(grid)
-    case.setup += table_writes(4, first)
-    case.setup += matrix_writes(4, random_matrix(rng))
-    case.items = [frame(0x7001, 31), gap(20000), frame(0x7002, 32)]
-    case.gap_writes = [(1, address, data) for address, data in table_writes(4, second)]
+    case.setup += table_writes(grid.ny, first)
+    case.setup += matrix_writes(grid.ny, random_matrix(rng))
+    case.items = [frame(0x7001, 31, record_beats(grid)), gap(8000),
+                  frame(0x7002, 32, record_beats(grid))]
+    case.gap_writes = [(1, address, data) for address, data in table_writes(grid.ny, second)]
     return case
 
 
@@ -362,13 +396,25 @@ def run_case(builder):
     return case, result
 
 
+def estimated_cycles(case):
+    return (SETUP_WRITE_CYCLES * len(case.setup) + sum(item[3] for item in case.items)
+            + RUN_END_CYCLES)
+
+
 def check_case(case, result):
-    frames = [item for item in case.items if item[0] == 0]
-    assert sum(item[3] for item in frames) <= 3 * FRAME_BEATS + 100_000, case.name
+    cycles = estimated_cycles(case)
+    assert cycles <= CYCLE_BUDGET[case.name], \
+        f"{case.name}: about {cycles} core cycles, over the budget of {CYCLE_BUDGET[case.name]}"
+    writes = {}
     for index, _, _ in case.midframe:
-        assert case.items[index][0] == 0 and case.items[index][3] > 1000, case.name
+        assert case.items[index][0] == 0, case.name
+        writes[index] = writes.get(index, 0) + 1
     for index, _, _ in case.gap_writes:
         assert case.items[index][0] == 2, case.name
+        writes[index] = writes.get(index, 0) + 1
+    for index, count in writes.items():
+        assert ITEM_WRITE_CYCLES * count + 100 <= case.items[index][3], \
+            f"{case.name}: {count} writes do not fit in item {index}"
     if case.name == "zero_invalid":
         for mode, _, _, _, _, expected in TIES:
             value = model.to_signed(result.records[0] >> (32 * mode), 32)
@@ -412,7 +458,8 @@ def summary(case, result):
     counters = " ".join(f"{name}={value}" for name, value
                         in zip(model.COUNTER_NAMES, result.counters))
     return (f"{case.name}: {len(case.setup)} setup writes, {frames} frames, "
-            f"{len(result.records)} records, {len(result.slopes)} slope words, {counters}")
+            f"{len(result.records)} records, {len(result.slopes)} slope words, "
+            f"about {estimated_cycles(case)} core cycles, {counters}")
 
 
 README = """\

@@ -137,6 +137,22 @@ class PixelTest(unittest.TestCase):
             want = [direct_pixel(16 * column + i, y, 7) for i in range(16)]
             self.assertEqual(model.beat_pixels(beat, 7), want)
 
+    def test_rows_and_beats_at_cell_edges(self):
+        random = Lcg(11)
+        for _ in range(400):
+            seed = random.below(65536)
+            cell_x, cell_y = random.below(32), random.below(32)
+            oy = 16 + (7 * cell_x + 11 * cell_y + 2 * seed) % 32
+            # rows through the spot centre, or anywhere, and windows that straddle a cell edge
+            y = 64 * cell_y + (oy if random.below(2) else random.below(64))
+            left = min(max(64 * cell_x + random.below(128) - 64, 0), 2048 - 64)
+            want = [direct_pixel(left + i, y, seed) for i in range(64)]
+            self.assertEqual(model.pixel_row(y, left, seed), want, (seed, y, left))
+
+            beat = 128 * y + 4 * cell_x + random.below(4)
+            want = [direct_pixel(16 * (beat % 128) + i, y, seed) for i in range(16)]
+            self.assertEqual(model.beat_pixels(beat, seed), want, (seed, beat))
+
     def test_peak_below_limit(self):
         self.assertEqual(100 + 63 + 24 * 2699, 64939)
         peak = max(model.pixel(64 * cx + model.spot_centre(cx, cy, 0)[0],

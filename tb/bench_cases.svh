@@ -98,8 +98,8 @@
     // the model assumes both readies low from the start up to the third frame's pix_sof
     if (name == "backpressure") begin
       for (int index = 0; index < 3; index++)
-        if (item_count < 3 || case_items[index][31:30] != 2'd0 || (index < 2 && case_items[index][29:0] != FRAME_BEATS))
-          fail_now("backpressure case does not start with two complete frames and a third pix_sof");
+        if (item_count < 3 || case_items[index][31:30] != 2'd0)
+          fail_now("backpressure case does not start with three frames");
       rec_hold = 1'b1;
       slope_hold = 1'b1;
       ready_release_item = 2;
@@ -128,7 +128,7 @@
     check_counters(expected_counters);
 
     if (name == "workload") begin
-      if (records_offered != 3 || worst_latency < 0) fail("workload did not give three records");
+      if (records_offered != record_count || worst_latency < 0) fail("workload did not give its records");
       else if (worst_latency > 640) fail($sformatf("record latency %0d cycles, limit 640", worst_latency));
       $display("FIGURE record_latency_cycles %0d", worst_latency);
       $display("FIGURE frame_interval_cycles %0d", worst_interval);
