@@ -1,0 +1,141 @@
+include tools/tools.mk
+
+SYNTH := build/synth
+FLOW := build/flow
+STAMPS := $(FLOW)/stamps
+LOGS := $(FLOW)/logs
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/jerome_wfs_func.sdc constraints/jerome_wfs_shift.sdc
+SETTINGS := flow/settings.tcl tools/layout_hooks.tcl
+
+.PHONY: all eco check-floorplan check-fanout test-checks synth floorplan scan pdn place stitch placed cts grt route final gds pictures early clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: gds
+
+# a stage reruns when the content of its inputs changes: each stamp holds their hashes and is
+# rewritten only when those differ, so its date moves only then.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+synth: $(SYNTH)/jerome_wfs.v
+
+$(STAMPS)/synth.sha: tools/synth.tcl constraints/jerome_wfs_func.sdc $(RTL) FORCE
+	$(stamp)
+
+$(SYNTH)/jerome_wfs.v: $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH)
+	$(call synthesize,$(SYNTH),constraints/jerome_wfs_func.sdc,$(RTL))
+
+# layout stages, each from the database of the one before
+floorplan: $(FLOW)/1_floorplan.odb
+scan: $(FLOW)/2_scan.odb
+pdn: $(FLOW)/3_pdn.odb
+place: $(FLOW)/4_place.odb
+stitch: $(FLOW)/5_stitch.odb
+placed: $(FLOW)/placed.def
+
+$(STAMPS)/floorplan.sha: flow/floorplan.tcl $(SETTINGS) $(SDC) $(SYNTH)/jerome_wfs.v FORCE
+	$(stamp)
+$(FLOW)/1_floorplan.odb: $(STAMPS)/floorplan.sha
+	@mkdir -p $(LOGS)
+	$(call layout_stage,flow/floorplan.tcl,$(LOGS)/1_floorplan.log)
+
+$(STAMPS)/scan.sha: flow/scan_swap.tcl $(SETTINGS) $(FLOW)/1_floorplan.odb FORCE
+	$(stamp)
+$(FLOW)/2_scan.odb: $(STAMPS)/scan.sha
+	$(call layout_stage,flow/scan_swap.tcl,$(LOGS)/2_scan.log)
+
+$(STAMPS)/pdn.sha: flow/pdn.tcl $(SETTINGS) $(FLOW)/2_scan.odb FORCE
+	$(stamp)
+$(FLOW)/3_pdn.odb: $(STAMPS)/pdn.sha
+	$(call layout_stage,flow/pdn.tcl,$(LOGS)/3_pdn.log)
+
+$(STAMPS)/place.sha: flow/place.tcl flow/fanout_trees.tcl $(SETTINGS) $(FLOW)/3_pdn.odb FORCE
+	$(stamp)
+$(FLOW)/4_place.odb: $(STAMPS)/place.sha
+	$(call layout_stage,flow/place.tcl,$(LOGS)/4_place.log)
+
+$(STAMPS)/stitch.sha: flow/scan_stitch.tcl $(SETTINGS) $(FLOW)/4_place.odb FORCE
+	$(stamp)
+$(FLOW)/5_stitch.odb: $(STAMPS)/stitch.sha
+	$(call layout_stage,flow/scan_stitch.tcl,$(LOGS)/5_stitch.log)
+
+$(STAMPS)/placed.sha: flow/placed.tcl $(SETTINGS) $(FLOW)/5_stitch.odb FORCE
+	$(stamp)
+$(FLOW)/placed.def: $(STAMPS)/placed.sha
+	$(call layout_stage,flow/placed.tcl,$(LOGS)/6_placed.log)
+
+# clock tree, then setup and hold repair
+cts: $(FLOW)/7_cts.odb
+
+$(STAMPS)/cts.sha: flow/cts.tcl $(SETTINGS) $(FLOW)/placed.def FORCE
+	$(stamp)
+$(FLOW)/7_cts.odb: $(STAMPS)/cts.sha
+	$(call layout_stage,flow/cts.tcl,$(LOGS)/7_cts.log)
+
+# routing and the finished layout
+grt: $(FLOW)/8_grt.odb
+route: $(FLOW)/9_route.odb
+final: $(FLOW)/final.def
+
+$(STAMPS)/grt.sha: flow/global_route.tcl $(SETTINGS) $(FLOW)/7_cts.odb FORCE
+	$(stamp)
+$(FLOW)/8_grt.odb: $(STAMPS)/grt.sha
+	$(call layout_stage,flow/global_route.tcl,$(LOGS)/8_grt.log)
+
+$(STAMPS)/route.sha: flow/detail_route.tcl $(SETTINGS) $(FLOW)/8_grt.odb FORCE
+	$(stamp)
+$(FLOW)/9_route.odb: $(STAMPS)/route.sha
+	$(call layout_stage,flow/detail_route.tcl,$(LOGS)/9_route.log)
+
+$(STAMPS)/final.sha: flow/finish.tcl $(SETTINGS) $(FLOW)/9_route.odb FORCE
+	$(stamp)
+$(FLOW)/final.def: $(STAMPS)/final.sha
+	$(call layout_stage,flow/finish.tcl,$(LOGS)/10_final.log)
+
+# a round of edits on the finished layout: ECO_SCRIPT names the edits, else timing is repaired;
+# the result is eco.def beside final.def, to be taken over by hand once it has been checked
+ECO_SCRIPT ?=
+
+eco: $(FLOW)/final.def flow/eco.tcl
+	ECO_SCRIPT=$(ECO_SCRIPT) $(call layout_stage,flow/eco.tcl,$(LOGS)/12_eco.log)
+
+gds: $(FLOW)/jerome_wfs.gds
+
+$(FLOW)/jerome_wfs.gds: $(FLOW)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def=$(FLOW)/final.def -rd out=$@ > $(LOGS)/11_gds.log 2>&1
+
+pictures: $(FLOW)/placed.png $(FLOW)/final.png
+
+$(FLOW)/%.png: $(FLOW)/%.def flow/picture.tcl
+	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture_$*.log 2>&1
+
+# constraints and taps before routing, as sign-off reads them
+early: $(FLOW)/placed.def
+	signoff run signoff/jerome_wfs.toml --early $(FLOW)/placed.def --out $(FLOW)/early
+
+# own checks of the placed layout and the netlists, and their tests on damaged inputs
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+FANOUT_LIBS := --liberty $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	--liberty $(PLATFORM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+check-floorplan: $(FLOW)/placed.def
+	FLOW_DIR=$(FLOW) python3 scripts/check_floorplan.py $(FLOW)/placed.def
+
+FANOUT_NETLIST ?= $(SYNTH)/jerome_wfs.v
+
+check-fanout: $(FANOUT_NETLIST)
+	@mkdir -p $(FLOW)/reports
+	python3 scripts/fanout.py $(FANOUT_NETLIST) $(FANOUT_LIBS) --report $(FLOW)/reports/fanout.txt
+
+test-checks: $(FLOW)/placed.def
+	FLOW_DIR=$(FLOW) sh scripts/check_floorplan_test.sh $(FLOW)/placed.def $(FLOW)/checks
+	sh scripts/fanout_test.sh $(FLOW)/checks
+
+clean-flow:
+	rm -rf $(FLOW) $(SYNTH)

@@ -1,0 +1,28 @@
+source flow/settings.tcl
+load_design $flow_dir/9_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# fill cells only: decap cells break Metal1 spacing rules next to the rails
+filler_placement $fill_cells
+global_connect
+check_placement
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/final.spef
+read_spef $flow_dir/final.spef
+set report $report_dir/final_timing.txt
+report_worst_slack -max -digits 3 > $report
+report_tns -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_tns -min -digits 3 >> $report
+report_clock_skew -digits 3 >> $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+
+write_db $flow_dir/final.odb
+write_def $flow_dir/final.def
+write_verilog $flow_dir/final.v

@@ -1,0 +1,77 @@
+source flow/settings.tcl
+load_design $flow_dir/3_pdn.odb
+read_constraints
+set_routing_layers -signal $signal_layers
+
+# one region a mode tile for global placement, between the halo over its SRAM and the halo under
+# the next row
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master && [regexp {g_mode\D*(\d+)} [$inst getName] -> mode]} {
+        dict set srams $mode $inst
+    }
+}
+dict for {mode sram} $srams {
+    set box [$sram getBBox]
+    set top [expr {min([$core yMax], [$box yMax] + int($tile_pitch * $dbu) - int($sram_height * $dbu))}]
+    set region [odb::dbRegion_create $block mode_tile_$mode]
+    odb::dbBox_create $region [$box xMin] [expr {[$box yMax] + int($halo * $dbu)}] [$box xMax] [expr {$top - int($halo * $dbu)}]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region mode_tile_$mode]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {$inst ne $sram && [string match [format $mode_cells $mode] [string map {\\ ""} [$inst getName]]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts "region mode_tile_$mode: $members cells"
+}
+
+# synthesis buffers were chosen before the cells had places; the repairs choose them anew
+remove_buffers
+
+# every port that switches gets its own buffer; the scan ports get theirs with the chains
+buffer_ports
+
+# a first placement by wire length alone gives the reset and scan-enable trees their places; the
+# timed placement then goes on from there with the trees built, so that its repairs see them.
+global_placement -density $place_density
+source flow/fanout_trees.tcl
+build_fanout_trees $tree_pins $tree_least_sinks $tree_buffers $tree_fanout $tree_span
+
+# a tie cell beside each tied SRAM pin, since one tie across an SRAM's inputs breaks their slew limit
+set ties 0
+foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ne $sram_master} continue
+    foreach pin [$sram getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$pin isOutputSignal]} continue
+        set tie [tree_driver [tree_root $net]]
+        if {$tie eq "" || ![string match sg13g2_tie* [[$tie getMaster] getName]]} continue
+        foreach iterm [$tie getITerms] { if {[$iterm isOutputSignal]} { set output [[$iterm getMTerm] getName] } }
+        set own [odb::dbInst_create $block [$tie getMaster] "[$tie getName]_pin_$ties"]
+        set box [$pin getBBox]
+        $own setLocation [$box xMin] [$box yMin]
+        $own setPlacementStatus PLACED
+        set wire [odb::dbNet_create $block "[$own getName]_net"]
+        [$own findITerm $output] connect $wire
+        $pin disconnect
+        $pin connect $wire
+        incr ties
+    }
+}
+puts "tie cells for SRAM pins: $ties"
+
+global_placement -timing_driven -incremental -density $place_density
+
+# the regions have done their work; the clock tree and the repairs need room inside the tiles
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+    odb::dbRegion_destroy $region
+}
+
+write_db $flow_dir/4_place.odb

@@ -1,0 +1,143 @@
+# kit views as ORFS lays out IHP SG13G2, which are also the ones that sign-off reads
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef $platform/lef/$sram_master.lef]
+set corner_libs [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/lib/${sram_master}_slow_1p08V_125C.lib] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform/lib/${sram_master}_fast_1p32V_m55C.lib]]
+
+set flow_dir $::env(FLOW_DIR)
+set report_dir $flow_dir/reports
+set design jerome_wfs
+set func_sdc constraints/jerome_wfs_func.sdc
+
+# floorplan
+# the SRAM columns fix the width: a 600 um west column, a 40 um halo, the middle SRAM (784.48 um),
+# two halos, two east SRAM columns with a 40 um channel, and a 65 um strip for the raw-frame exit,
+# so 3140 um. By the cells' LEF areas the first synthesis of the full RTL holds 1.722 mm2 of cells,
+# 0.264 mm2 more once the flops take their scan twins, and 1.801 mm2 of SRAMs: 3.787 mm2, which at
+# 62% needs 6.108 mm2 of core, 1945 um high. The mode tiles need more than that share. A MAC holds
+# about 103,000 um2 of cells with its scan twins and gains about 15% in the clock tree and repair,
+# so at 66% it needs 180,000 um2, or 230 um of height over its 784 um-wide SRAM. A tile is then
+# 191.34 + 2 x 40 + 230 = 501 um high, and four of them make a core of 2005 um (about 60%).
+# the floorplan stage prints the area figures for the netlist at hand (reports/floorplan.txt).
+set core_width 3140.0
+set core_height 2005.0
+set core_margin 10.08
+set target_utilization 0.62
+set utilization_limit 0.75
+set halo 40.0
+set sram_width 784.48
+set sram_height 191.34
+
+# macro places in core coordinates, keyed by the owner of each bank
+set middle_x 640.0
+set east_x [list 1465.0 2290.0]
+set tile_pitch [expr {$core_height / 4}]
+set slope_lower_y [expr {$core_height / 2 + $halo}]
+set table_upper_y [expr {$core_height / 2 - $halo - $sram_height}]
+set table_lower_y 150.0
+
+# pins: edge and stretch in core x or y, per interface
+set pin_regions {
+    {pix_* left *}
+    {raw_in_* left *}
+    {raw_out_* right *}
+    {rec_* top 1465-3140}
+    {slope_* top 640-1425}
+    {ring_* bottom 640-1425}
+    {clk_* bottom 900-1100}
+    {rst_* bottom 900-1100}
+    {test_mode bottom 640-1425}
+    {scan_* bottom *}
+}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# repair margins: sign-off's extraction reads some loads up to 11% above the flow's, and the SRAM
+# inputs allow only 0.595 ns of slew at the slow corner
+set design_margins {-slew_margin 20 -cap_margin 25 -max_wire_length 1000}
+
+# routing: Metal2 carries most pin access, so global routing leaves it the most room
+set signal_layers Metal2-TopMetal1
+set top_routing_layer TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# placement: each MAC stays in its tile, above its SRAM's pins
+set place_density 0.68
+set mode_cells {g_mode\[%d\].*}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlhq_1 sg13g2_dlhr_1
+    sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+# reset and scan-enable trees
+set tree_pins {RESET_B SET_B SCE}
+set tree_least_sinks 64
+set tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set tree_span 150.0
+set tree_fanout 8
+
+# clock tree: the kit's fanout limit of 8 binds the tree as well
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_leaves 8
+set sram_clock_levels_up 2
+set hold_margin 0.1
+set routed_hold_margin 0.03
+# sign-off times the slow corner with wires about 11% over the extraction rules, which cost the long
+# host buses up to 0.7 ns, so setup repairs on routed wires keep this much in hand
+set routed_setup_margin 0.7
+
+# scan
+set port_buffer sg13g2_buf_4
+set scan_chains 16
+set ring_chain 15
+set chain_columns 5
+set chain_rows 3
+set chain_band 30.0
+set sync_first_stages {*u_sync*.stage1* *u_reset*.stage1*}
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# options that only the layout tool at hand takes, by step; its own file in tools/ fills them
+set step_options [dict create]
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} { source $::env(FLOW_HOOKS) }
+proc step_options {step} {
+    expr {[dict exists $::step_options $step] ? [dict get $::step_options $step] : {}}
+}
+
+# repeated set-up of every stage: libraries at both corners, then the stage's input
+proc load_design {database} {
+    global corner_libs platform
+    define_corners {*}[dict keys $corner_libs]
+    dict for {corner libs} $corner_libs {
+        foreach lib $libs { read_liberty -corner $corner $lib }
+    }
+    read_db $database
+    source $platform/setRC.tcl
+    set_dont_use $::dont_use_cells
+}
+
+# the flow times func mode with the scan enable left free, so that shift paths get their hold
+# repair too. Sign-off holds scan_en constant in both modes, so its own hold check is the flow's
+# alone, and would only fill the enable tree with delay cells.
+proc read_constraints {} {
+    global func_sdc
+    read_sdc $func_sdc
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+    # the chains' inputs are asynchronous in func mode, but shift mode times their hold from the
+    # clocks at 0 ns, so the flow gives them that hold check to repair.
+    unset_path_exceptions -hold -from [get_ports scan_in*]
+    set_input_delay -min 0.0 -clock clk_core [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+        scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
+        scan_in[14]}]
+    set_input_delay -min 0.0 -clock clk_ring [get_ports {scan_in[15]}]
+}
