@@ -425,8 +425,8 @@ module jerome_wfs #(
   wire [8:0]  mac_addr;
   wire        mac_first;
   wire        mac_last;
-  wire        mac_slope_valid;
-  wire [71:0] mac_slope;
+  wire [1:0]   mac_slope_valid;
+  wire [143:0] mac_slope;
   wire        recon_done;
   wire        st_req;
   wire        st_bank;
@@ -485,8 +485,8 @@ module jerome_wfs #(
         .mac_addr        (mac_addr),
         .mac_first       (mac_first),
         .mac_last        (mac_last),
-        .mac_slope_valid (mac_slope_valid),
-        .mac_slope       (mac_slope),
+        .mac_slope_valid (mac_slope_valid[(2*mode)/MODES]),
+        .mac_slope       (mac_slope[72*((2*mode)/MODES)+71:72*((2*mode)/MODES)]),
         .hb_start        (hb_start),
         .hb_target       (hb_target),
         .hb_addr         (hb_addr),

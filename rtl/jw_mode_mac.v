@@ -130,8 +130,8 @@ module jw_mode_mac #(
   wire [63:0] bank_rdata;
   wire [8:0]  bank_addr;
 
-  assign bank_addr[4:0] = engine_read ? engine_address[4:0] : host_addr[4:0];
-  assign bank_addr[8:5] = engine_read ? engine_address[8:5] : host_addr[8:5];
+  // selected by the host's issue, so the engine's read flag keeps few loads
+  assign bank_addr = host_issue ? host_addr : engine_address;
 
   jw_sram_512x64 u_bank (
     .clk     (clk),

@@ -16,8 +16,8 @@ module jw_recon_ctrl (
   output reg [8:0]  mac_addr,
   output reg        mac_first,
   output reg        mac_last,
-  output reg        mac_slope_valid,
-  output reg [71:0] mac_slope,
+  output reg [1:0]   mac_slope_valid,
+  output reg [143:0] mac_slope,
   output reg        recon_done,
 
   input             st_req,
@@ -319,15 +319,17 @@ module jw_recon_ctrl (
     .gclk    (slope_clk)
   );
 
+  // one copy for each half of the mode tiles
   always @(posedge slope_clk) begin
-    mac_slope <= slope_next;
+    mac_slope[71:0] <= slope_next;
+    mac_slope[143:72] <= slope_next;
   end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mac_slope_valid <= 1'b0;
+      mac_slope_valid <= 2'b00;
     end else begin
-      mac_slope_valid <= read_d2;
+      mac_slope_valid <= {read_d2, read_d2};
     end
   end
 
