@@ -112,10 +112,12 @@ foreach column [share [lsort -integer -index 0 [units [dict get $flops core]]] $
 if {[llength $chains] != $ring_chain} { error "[llength $chains] core chains, $ring_chain wanted" }
 lappend chains [serpentine [units [dict get $flops ring]]]
 
-# a buffer beside each scan port, as buffer_ports gave the others before the chains existed
+# a buffer beside each scan port, as buffer_ports gave the others before the chains existed;
+# its name leaves out the bus brackets, which the parasitics reader did not match to the netlist
 proc port_buffer {bterm input output} {
     set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] "[$bterm getName]_buffer"]
+    set name "[string map {[ _ ] {}} [$bterm getName]]_buffer"
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] $name]
     set box [$bterm getBBox]
     $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $inst setPlacementStatus PLACED
