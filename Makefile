@@ -139,3 +139,32 @@ test-checks: $(FLOW)/placed.def
 
 clean-flow:
 	rm -rf $(FLOW) $(SYNTH)
+
+# model, cases and bench
+include model/model.mk
+include tb/bench.mk
+
+# sign-off
+SIGNOFF_CONFIG := signoff/jerome_wfs.toml
+SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci ci-function ci-layout signoff
+
+ci-function:
+	signoff lock
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+
+ci-layout: gds
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,slack,constrained,sdc,exceptions -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/layout
+
+# what continuous integration runs, from a clean checkout
+ci: model-test ci-function placed early check-floorplan test-checks
+	$(MAKE) check-fanout
+	$(MAKE) check-fanout FANOUT_NETLIST=$(FLOW)/final.v
+	$(MAKE) ci-layout
+
+# the whole sign-off on a layout rebuilt from this checkout
+signoff: gds
+	$(MAKE) check-fanout FANOUT_NETLIST=$(FLOW)/final.v
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
