@@ -68,7 +68,8 @@
       "+test=row0_rewrite",
       "+test=host_traffic",
       "+test=resets",
-      "+test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=stream_cut"
     ]
   },
   "spec": "doc/spec.rst",

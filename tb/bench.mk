@@ -1,7 +1,7 @@
 # bench runs, from the project root: make -f tb/bench.mk bench (or include this file)
 
 BENCH_RUNS ?= workload grid_edges thresholds zero_invalid frame_errors backpressure row0_rewrite \
-              host_traffic resets reset_random
+              host_traffic resets reset_random stream_cut
 BENCH_THREADS ?= 4
 BENCH_BUILD ?= build/tb
 BENCH_PERIOD_NS ?= 8
@@ -37,22 +37,20 @@ $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_HEADERS)
 	  --top-module jerome_wfs_tb --Mdir $(BENCH_BUILD)/verilator -o jerome_wfs_tb \
 	  $(BENCH_SOURCES) > $(BENCH_BUILD)/verilator.log 2>&1 || (tail -n 40 $(BENCH_BUILD)/verilator.log; exit 1)
 
-$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BINARY) $(BENCH_CASES)
-	@start=$$(date +%s.%N); \
-	$(BENCH_BINARY) +test=$* $(bench_args_$*) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$*.log 2>&1; \
-	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	if $(call bench_verdict,$(BENCH_BUILD)/$*.log); then \
-	  printf '%-14s PASS %6.1f s\n' $* $$seconds; \
-	else \
-	  printf '%-14s FAIL %6.1f s  (%s)\n' $* $$seconds $(BENCH_BUILD)/$*.log; exit 1; \
-	fi
+# one run as a shell command that prints its line and fails with the run: $(call bench_one,RUN)
+bench_one = { run_start=$$(date +%s.%N); \
+	$(BENCH_BINARY) +test=$(1) $(bench_args_$(1)) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$(1).log 2>&1; \
+	seconds=$$(echo "$$(date +%s.%N) - $$run_start" | bc); \
+	if $(call bench_verdict,$(BENCH_BUILD)/$(1).log); then printf '%-14s PASS %6.1f s\n' $(1) $$seconds; \
+	else printf '%-14s FAIL %6.1f s  (%s)\n' $(1) $$seconds $(BENCH_BUILD)/$(1).log; false; fi; }
 
-bench: $(BENCH_BINARY)
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BINARY) $(BENCH_CASES)
+	@$(call bench_one,$*)
+
+# the runs go one after another in this shell, without a make call each
+bench: $(BENCH_BINARY) $(BENCH_CASES)
 	@passed=0; failed=0; start=$$(date +%s.%N); \
-	for run in $(BENCH_RUNS); do \
-	  if $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) bench-$$run; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); fi; \
-	done; \
+	$(foreach run,$(BENCH_RUNS),if $(call bench_one,$(run)); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; ) \
 	printf 'all runs %.1f s\n' $$(echo "$$(date +%s.%N) - $$start" | bc); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -63,23 +61,22 @@ $(BENCH_BUILD)/files.f: $(BENCH_SOURCES) $(BENCH_HEADERS)
 	@mkdir -p $(BENCH_BUILD)
 	printf '%s\n' -DFUNCTIONAL -Itb $(BENCH_SOURCES) > $@
 
-$(addprefix bench-sim-,$(BENCH_RUNS)): bench-sim-%: $(BENCH_BUILD)/files.f $(BENCH_CASES)
-	@test -n "$(bench_simulate)" || (echo "bench_simulate is not defined: include the simulator's make file from tools/"; exit 1)
-	@start=$$(date +%s.%N); \
-	$(call bench_simulate,$(BENCH_BUILD)/files.f,jerome_wfs_tb,$(BENCH_SEED),+test=$* $(bench_args_$*) +period_ns=$(BENCH_PERIOD_NS),$(bench_random_start_$*)) \
-	  > $(BENCH_BUILD)/sim-$*.log 2>&1; \
-	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	if $(call bench_verdict,$(BENCH_BUILD)/sim-$*.log); then \
-	  printf '%-14s PASS %6.1f s (simulator)\n' $* $$seconds; \
-	else \
-	  printf '%-14s FAIL %6.1f s (simulator, %s)\n' $* $$seconds $(BENCH_BUILD)/sim-$*.log; exit 1; \
-	fi
+bench_sim_one = { run_start=$$(date +%s.%N); \
+	$(call bench_simulate,$(BENCH_BUILD)/files.f,jerome_wfs_tb,$(BENCH_SEED),+test=$(1) $(bench_args_$(1)) +period_ns=$(BENCH_PERIOD_NS),$(bench_random_start_$(1))) \
+	  > $(BENCH_BUILD)/sim-$(1).log 2>&1; \
+	seconds=$$(echo "$$(date +%s.%N) - $$run_start" | bc); \
+	if $(call bench_verdict,$(BENCH_BUILD)/sim-$(1).log); then printf '%-14s PASS %6.1f s (simulator)\n' $(1) $$seconds; \
+	else printf '%-14s FAIL %6.1f s (simulator, %s)\n' $(1) $$seconds $(BENCH_BUILD)/sim-$(1).log; false; fi; }
 
-bench-sim:
+bench_sim_defined = test -n "$(bench_simulate)" || (echo "bench_simulate is not defined: include the simulator's make file from tools/"; exit 1)
+
+$(addprefix bench-sim-,$(BENCH_RUNS)): bench-sim-%: $(BENCH_BUILD)/files.f $(BENCH_CASES)
+	@$(bench_sim_defined)
+	@$(call bench_sim_one,$*)
+
+bench-sim: $(BENCH_BUILD)/files.f $(BENCH_CASES)
+	@$(bench_sim_defined)
 	@passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
-	  if $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) bench-sim-$$run; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); fi; \
-	done; \
+	$(foreach run,$(BENCH_RUNS),if $(call bench_sim_one,$(run)); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; ) \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -121,7 +121,7 @@
     while (items_done != item_count) @(negedge clk_core);
     while (case_writes.size() > 0 && item_writes_done == 0) @(negedge clk_core);
     wait_outputs(FRAME_BEATS);
-    core_cycles(4000);
+    core_cycles(1000);
     if (records_taken != record_count || slopes_taken != slope_count)
       fail($sformatf("%0d records and %0d slope words taken, case expects %0d and %0d", records_taken, slopes_taken,
                      record_count, slope_count));

@@ -214,6 +214,129 @@
     check_counters(final_counters);
   endtask
 
+  // first accesses after each kind of reset, in each of the first ring cycles that take a packet
+  // the read is never of ID, because a spurious access of word 0 after a reset would answer it with ID
+  task automatic first_access_after_reset();
+    logic [95:0] words;
+    longint cycle;
+    logic [63:0] origin, expected, word, data;
+    logic [15:0] address, request_address;
+    logic [3:0] kind;
+    bit core, ring, write;
+    int tries, matrix_address;
+
+    for (int trial = 0; trial < 12; trial++) begin
+      core = trial % 3 != 1;
+      ring = trial % 3 != 0;
+      origin = {32'h0, 5'h0, 11'(host_between(1, 2047)), 5'h0, 11'(host_between(1, 2047))};
+      host_write(ADDR_ORIGIN, origin);
+      address = core ? ADDR_PITCH : ADDR_ORIGIN;
+      expected = core ? 64'h0040_0040 : origin;
+      matrix_address = 512 * (trial % MODES) + 16 * 12 + trial;
+      word = host_random();
+
+      // the core's counter passes 2 before the ring's does when both are reset
+      reset_pulse(core, ring, reset_minimum);
+      if (core) wait (core_edges == 2);
+      if (ring) wait (ring_edges == 2);
+      repeat (trial / 3) ring_slots.push_back('{1'b0, 32'h0, 1'b0, 1'b0, 1'b0});
+
+      for (int access = 0; access < 2; access++) begin
+        write = (access == 0) == (trial % 2 == 1);
+        request_address = write ? ADDR_MATRIX + 16'(matrix_address) : address;
+        tries = 0;
+        // ERROR only while the core's reset has not reached the ring half
+        do begin
+          responses_wanted++;
+          send_request(write ? KIND_WRITE : KIND_READ, request_address, write ? word : host_random(), 1);
+          wait_response(words, cycle);
+          kind = words[87:84];
+          tries++;
+        end while (kind === KIND_ERROR && core && access == 0 && tries < 20);
+        data = {words[31:0], words[63:32]};
+        if (words[95:88] !== NODE_ID || words[79:64] !== request_address)
+          fail($sformatf("trial %0d: response header %h to a request for %h", trial, words[95:64], request_address));
+        else if (write && (kind !== KIND_WRITE_ACK || data !== word))
+          fail($sformatf("trial %0d: write after a reset (core %b ring %b) answered with %h", trial, core, ring, words));
+        else if (!write && (kind !== KIND_READ_DATA || data !== expected))
+          fail($sformatf("trial %0d: read of %h after a reset (core %b ring %b) answered with %h, expected data %h",
+                         trial, address, core, ring, words, expected));
+      end
+      matrix_copy[matrix_address] = word;
+      host_check(ADDR_MATRIX + 16'(matrix_address), word);
+    end
+  endtask
+
+  // with test_mode high the pins act directly, so inputs in the first cycle after a release are taken
+  task automatic test_mode_release();
+    logic [95:0] words;
+    logic [15:0] expected[7] = '{16'd0, 16'd0, 16'd0, 16'd2, 16'd0, 16'd0, 16'd0};
+    int waited = 0;
+
+    test_mode = 1'b1;
+
+    // each pin rises between a rising and a falling edge, so the falling edge drives the first input
+    @(negedge clk_core);
+    #(0.75 * core_period);
+    core_judged = 1'b1;
+    rst_core_n = 1'b0;
+    #(reset_minimum);
+    @(negedge clk_core);
+    #(0.75 * core_period);
+    push_item(2'd1, 16'h0, 16'd105, 2);
+    rst_core_n = 1'b1;
+    core_cycles(8);
+    settle();
+
+    @(negedge clk_ring);
+    #(0.75 * ring_period);
+    ring_judged = 1'b1;
+    rst_ring_n = 1'b0;
+    #(reset_minimum);
+    @(negedge clk_ring);
+    #(0.75 * ring_period);
+    responses_wanted++;
+    send_request(KIND_READ, ADDR_PITCH, host_random(), 1);
+    rst_ring_n = 1'b1;
+    while (responses.size() == 0) begin
+      ring_cycles(1);
+      waited++;
+      if (waited > 60) fail_now("no response to a packet in the first ring cycle after a reset in test_mode");
+    end
+    words = responses.pop_front();
+    void'(response_cycles.pop_front());
+    if (words !== {request_header(KIND_READ_DATA, ADDR_PITCH), 32'h0040_0040, 32'h0})
+      fail($sformatf("packet in the first ring cycle after a reset in test_mode answered with %h", words));
+    settle();
+
+    test_mode = 1'b0;
+    check_counters(expected);
+  endtask
+
+  // a frame whose pix_sof comes 40 cycles after a core reset ends uses row 0 as reloaded from the table
+  // the grid stays at its reset value, so band 0 is read back from the slope banks
+  task automatic row0_reload_bound();
+    longint intensity, moment_x, moment_y;
+
+    reset_pulse(1'b1, 1'b0, reset_minimum);
+    wait (core_edges == 2);
+    core_cycles(40);
+    #(0.25 * core_period);
+    push_item(2'd0, 16'hB001, 16'd501, 64 * 128 + 16);
+    grid_x0 = 0;
+    grid_y0 = 0;
+    grid_px = 64;
+    grid_py = 64;
+    grid_nx = 32;
+    grid_ny = 32;
+    while (items_done < items_started || pixel_items.size() > 0) @(negedge clk_core);
+    settle();
+    for (int column = 0; column < 32; column++) begin
+      window_sums(16'd501, 0, column, intensity, moment_x, moment_y);
+      host_check(ADDR_SLOPES + 16'(column), slope_word(intensity, moment_x, moment_y, table_copy[column]));
+    end
+  endtask
+
   task automatic run_resets();
     int access_cycles, steps;
     watchdog_ns = 6.0e6;
@@ -232,6 +355,9 @@
     reset_sweep(1'b0, 1'b1, steps);
     reset_sweep(1'b1, 1'b1, steps);
 
+    first_access_after_reset();
+    test_mode_release();
+    row0_reload_bound();
     core_reset_in_traffic();
     ring_reset_in_traffic();
   endtask

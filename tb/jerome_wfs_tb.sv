@@ -152,6 +152,10 @@ module jerome_wfs_tb;
   always @(posedge clk_ring) ring_cycle <= ring_cycle + 1;
 
   // a reset ends at the second edge after the pin rises, so the third edge is the first that samples
+  // with test_mode high the synchronizers are bypassed and the first edge samples
+  int release_edges;
+  always_comb release_edges = test_mode ? 0 : 2;
+
   always @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) core_edges <= 0;
     else if (core_edges < 3) core_edges <= core_edges + 1;
@@ -274,7 +278,7 @@ module jerome_wfs_tb;
     logic [63:0] word;
     word = next_random(random_raw);
     // the cycle after a core reset ends always carries a word
-    raw_in_valid = word[0] || word[1] || (rst_core_n && core_edges == 2);
+    raw_in_valid = word[0] || word[1] || (rst_core_n && core_edges == release_edges);
     for (int part = 0; part < 5; part++) begin
       word = next_random(random_raw);
       if (part < 4) raw_in_data[64 * part +: 64] = word;
@@ -284,7 +288,7 @@ module jerome_wfs_tb;
   end
 
   always @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n || core_edges < 2) begin
+    if (!rst_core_n || core_edges < release_edges) begin
       raw_stage1_valid <= 1'b0;
       raw_stage2_valid <= 1'b0;
       raw_stage1_known <= 1'b0;
@@ -304,7 +308,7 @@ module jerome_wfs_tb;
 
   always @(negedge clk_core) begin : raw_monitor
     if (core_judged) begin
-      if (core_edges < 3) begin
+      if (core_edges <= release_edges) begin
         if (raw_out_valid !== 1'b0) begin
           fail("raw_out_valid is not low during a core reset");
           raw_path_good = 1'b0;
@@ -344,7 +348,7 @@ module jerome_wfs_tb;
     noise = next_random(random_core);
     rec_ready = !rec_hold && !(rec_random && noise[2:0] == 3'd0);
     if (core_judged) begin
-      if (core_edges < 3) begin
+      if (core_edges <= release_edges) begin
         if (rec_valid !== 1'b0) fail("rec_valid is not low during a core reset");
         rec_was_waiting = 1'b0;
       end else if ($isunknown(rec_valid)) begin
@@ -390,15 +394,26 @@ module jerome_wfs_tb;
   int slope_low_eighths = 1;
   bit slope_was_waiting = 1'b0;
   logic [64:0] slope_previous;
+  localparam logic [64:0] TERMINATOR = {1'b1, 64'hFFFF_FFFF_FFFF_FFFF};
+
+  // held streams: one-cycle openings, draining up to a word with slope_last, and cut streams
+  longint slope_open_cycle = -1;
+  bit slope_drain = 1'b0;
+  bit slope_cuts_allowed = 1'b0;
+  int terminators_seen = 0;
+  int words_before_cut = 0;
+  int stream_position = 0;
 
   always @(negedge clk_core) begin : slope_monitor
     logic [63:0] noise;
     noise = next_random(random_core);
-    slope_ready = !slope_hold && !(slope_random && int'(noise[2:0]) < slope_low_eighths);
+    slope_ready = !slope_hold && !(slope_random && int'(noise[2:0]) < slope_low_eighths)
+               || core_cycle == slope_open_cycle || slope_drain;
     if (core_judged) begin
-      if (core_edges < 3) begin
+      if (core_edges <= release_edges) begin
         if (slope_valid !== 1'b0) fail("slope_valid is not low during a core reset");
         slope_was_waiting = 1'b0;
+        stream_position = 0;
       end else if ($isunknown(slope_valid)) begin
         fail("slope_valid is unknown");
       end else begin
@@ -407,12 +422,24 @@ module jerome_wfs_tb;
         if (slope_valid) begin
           if ($isunknown({slope_last, slope_data})) fail("slope_last or slope_data is unknown while slope_valid is high");
           if (slope_ready) begin
-            if (slopes_taken >= expected_slopes.size())
-              fail($sformatf("unexpected slope word %b %h", slope_last, slope_data));
-            else if ({slope_last, slope_data} !== expected_slopes[slopes_taken])
-              fail($sformatf("slope word %0d is %b %h, expected %b %h", slopes_taken, slope_last, slope_data,
-                             expected_slopes[slopes_taken][64], expected_slopes[slopes_taken][63:0]));
-            slopes_taken++;
+            // a terminator may only end a stream that still had words to send
+            if (slope_cuts_allowed && {slope_last, slope_data} === TERMINATOR && stream_position > 0
+                && slopes_taken < expected_slopes.size()) begin
+              words_before_cut = stream_position;
+              while (slopes_taken < expected_slopes.size() && !expected_slopes[slopes_taken][64]) slopes_taken++;
+              slopes_taken++;
+              terminators_seen++;
+              stream_position = 0;
+            end else begin
+              if (slopes_taken >= expected_slopes.size())
+                fail($sformatf("unexpected slope word %b %h", slope_last, slope_data));
+              else if ({slope_last, slope_data} !== expected_slopes[slopes_taken])
+                fail($sformatf("slope word %0d is %b %h, expected %b %h", slopes_taken, slope_last, slope_data,
+                               expected_slopes[slopes_taken][64], expected_slopes[slopes_taken][63:0]));
+              slopes_taken++;
+              stream_position = slope_last ? 0 : stream_position + 1;
+            end
+            if (slope_last) slope_drain = 1'b0;
           end
         end
         slope_was_waiting = slope_valid && !slope_ready;
@@ -498,7 +525,7 @@ module jerome_wfs_tb;
     if (trace_ring && (ring_in_valid || ring_out_valid))
       $display("ring %0d: in %b %h out %b %h", ring_cycle, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data);
     if (ring_judged) begin
-      if (ring_edges < 3) begin
+      if (ring_edges <= release_edges) begin
         if (ring_out_valid !== 1'b0) fail("ring_out_valid is not low during a ring reset");
         monitor_count = 0;
       end else if ($isunknown(ring_out_valid)) begin
@@ -856,6 +883,7 @@ module jerome_wfs_tb;
   `include "bench_cases.svh"
   `include "bench_host.svh"
   `include "bench_resets.svh"
+  `include "bench_stream.svh"
 
   // run selection and clocks
 
@@ -869,7 +897,8 @@ module jerome_wfs_tb;
     case (test_name)
       "resets": ring_period = 40.0;
       "reset_random": ring_period = 12.0;
-      default: ring_period = 10.0;
+      "host_traffic": ring_period = 10.0;
+      default: ring_period = 5.0;
     endcase
     ring_frame_period = test_name inside {"host_traffic", "resets", "reset_random"} ? ring_period : 40.0;
     if ($value$plusargs("ring_ns=%f", ring_period)) ring_frame_period = ring_period;
@@ -911,6 +940,7 @@ module jerome_wfs_tb;
       "host_traffic": run_host_traffic();
       "resets": run_resets();
       "reset_random": run_reset_random();
+      "stream_cut": run_stream_cut();
       default: fail_now($sformatf("unknown run %s", test_name));
     endcase
 
