@@ -18,70 +18,70 @@ The plan was reviewed against the requirements before design work, and again in 
      - high
      - Core about 3140 x 2005 um; east region 1465 to 3140 um with the channel aligned between the two SRAM columns.
      - floorplan check in CI; first placement
-     - open
+     - passes: floorplan check on runs 2 and 4
    * - R2
      - Frame N+1's pix_sof arrives while frame N drains, reconstructs and streams, so one configuration copy gives frame N the next tag and grid.
      - high
      - A front-end context taken at pix_sof and a drain context taken when the frame's last window closes (specification, Frame processing).
      - bench runs workload (tag per frame) and thresholds (grid change between back-to-back frames)
-     - open
+     - passes: bench runs workload and thresholds
    * - R3
      - At py = 64 a band's last beat and the next band's first beat are consecutive, and one threshold set cannot be reloaded in between.
      - high
      - Open and next threshold sets; the next set loads while the open band runs.
      - bench run thresholds (a threshold per window at py = 64)
-     - open
+     - passes: bench run thresholds
    * - R4
      - A reset of one domain alone leaves the bridge's toggles unequal, so the core replays the last write or completes a new read on a stale acknowledge.
      - high
      - Either reset clears both halves of the bridge through a synchronizer; packets to the node get ERROR until both halves are out of reset; minimum reset length three ring cycles.
      - bench run resets (each reset alone in each cycle of a transfer, then an access)
-     - open
+     - passes: bench run resets
    * - R5
      - A matrix write waits for the engine while a second packet for the node arrives and is lost with no report.
      - medium
      - One access in flight, BUSY in place for any other, a response for every access, and a free host slot in every 32 cycles at each bank.
      - bench run host_traffic
-     - open
+     - passes: bench run host_traffic
    * - R6
      - A short frame leaves a band's partial sums in the accumulators, and the next frame's band 0 adds to them.
      - medium
      - The first row of each band loads the accumulators; beats after the 262,144th are dropped and counted.
      - bench run frame_errors
-     - open
+     - passes: bench run frame_errors
    * - R7
      - With the coefficient Booth-recoded, one slope register shared by two MACs drives 32 selector inputs.
      - medium
      - Each MAC keeps its own slope registers, with further copies of the sign bits.
      - own fanout script on the synthesized and final netlists
-     - open
+     - passes: fanout check on the synthesized and final netlists of run 4
    * - R8
      - SRAM input hold (up to 1.38 ns at the slow corner) exceeds what the early SRAM clock branch returns, so about 1,500 inputs miss hold.
      - low
      - About one delay cell a SRAM input at the pin edges, hold repaired with a 0.1 ns margin.
      - hold slack at sign-off, both corners
-     - open
+     - passes: hold slack +0.069 ns at the fast corner, run 3
    * - R9
      - Frame N is cut short in band 10 while the next set holds row 11; frame N+1's band 0 then starts with the wrong thresholds. Likewise a host rewrite of row 0 after the last band's preload is missed by the next frame.
      - high
      - A third threshold set holds row 0, loaded after reset and updated by every host write to row 0; band 0 always opens from it.
      - bench runs frame_errors (short frame, then a good frame) and thresholds
-     - open
+     - passes: bench runs frame_errors, row0_rewrite and resets
    * - R10
      - A ring reset alone reaches the core half through a synchronizer that races the request toggle's own, so a cleared toggle can look like a new request and repeat a write.
      - high
      - The other domain's reset is synchronized and used as a synchronous clear, and each toggle passes two more flops, also cleared, so the clear always arrives first.
      - bench run resets (minimum-length resets in each cycle of a transfer)
-     - open
+     - passes: bench run resets
    * - R11
      - A multi-word response starts in an idle cycle and a passing packet arrives in the next; one pass-through register cannot hold it and words are lost or mixed.
      - high
      - Fixed three-word packets, a three-word pass-through buffer, responses only in an idle input cycle with the buffer empty, and BUSY in place of its request at the same length.
      - bench run host_traffic (packets for other nodes around a pending response)
-     - open
+     - passes: bench run host_traffic
    * - R12
      - The sizing rule could pick MODES = 7 on a trial count near 120,000 cells, leaving eleven SRAMs (about 1.65 mm2) against the 1.801 mm2 of macro area that sign-off requires.
      - medium
      - MODES stays 8; 115,000 cells is an estimate, and MODES is reconsidered only if synthesis exceeds the 150,000 cells that sign-off fits.
      - macro area at sign-off; cell count at synthesis
-     - open
+     - passes: MODES = 8, 101,021 cells, twelve SRAMs

@@ -1,0 +1,37 @@
+Jerome-WFS integration notes
+============================
+
+The block is delivered as one flat hard macro, ``jerome_wfs``, with its GDS, LEF, the routed netlist, the SDC of both modes, parasitics and timing views at the slow and fast corners. The flow builds them under build/ (``make gds`` for the layout; the views come from the same database).
+
+Outline and pins
+----------------
+
+The die is 3160.32 x 2026.08 um with a core of 3140.16 x 2003.40 um, long side west to east. Pins stand on the edges that the abutting blocks face:
+
+=========== ====================================================================
+Edge        Pins
+=========== ====================================================================
+west        pix_valid, pix_sof, pix_tag, pix_data, raw_in_valid, raw_in_data
+east        raw_out_valid, raw_out_data
+north       rec_valid, rec_data, rec_ready, slope_valid, slope_last, slope_data,
+            slope_ready
+south       clk_core, clk_ring, rst_core_n, rst_ring_n, ring_in_*, ring_out_*,
+            test_mode, scan_en, scan_in, scan_out
+=========== ====================================================================
+
+Signal pins are on Metal2 (north and south) and Metal3 (east and west). Routing inside the block uses Metal1 to TopMetal1. TopMetal2 is left empty for the chip.
+
+Power
+-----
+
+VDD and VSS leave the block as TopMetal1 straps over the whole core. The chip's TopMetal2 grid joins them with vias only. The SRAMs' VDD!, VDDARRAY! and VSS! pins are reached by Metal5 straps inside the block. The static drop limit of 3% is for the block's own grid fed at its TopMetal1 straps; the chip's own drop comes on top of it.
+
+Clocks and resets
+-----------------
+
+clk_core (125 MHz) and clk_ring (25 MHz) are asynchronous and each has its own tree inside the block; the SRAM clock pins sit on an earlier branch of the core tree. Port budgets are counted from the mean clock arrival at the port registers, so the chip's clock should reach the pins with the latency of the delivered timing views. Each reset is asynchronous, active low, and must be held for at least three clk_ring and three clk_core periods with both clocks running (specification, Resets).
+
+Test
+----
+
+test_mode and scan_en are high in scan shift. There are 16 chains, chains 0 to 14 on clk_core and chain 15 on clk_ring, between scan_in[i] and scan_out[i]. The SRAMs are outside the chains. In functional mode test_mode and scan_en must be held low.
