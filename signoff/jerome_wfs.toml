@@ -2,10 +2,14 @@ include = "signoff/jerome_wfs.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+synth_dir = "build/synth"
+flow_dir = "build/flow"
+
 [files]
-synth = "build/synth/jerome_wfs.v"
-def = "build/flow/final.def"
-gds = "build/flow/jerome_wfs.gds"
+synth = "$synth_dir/jerome_wfs.v"
+def = "$flow_dir/final.def"
+gds = "$flow_dir/jerome_wfs.gds"
 
 [[mode]]
 name = "func"
@@ -14,6 +18,10 @@ sdc = ["constraints/jerome_wfs_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/jerome_wfs_shift.sdc"]
+
+[power]
+workload = "test=workload +ring_ns=40"
+from_ns = "frames_start_ns"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

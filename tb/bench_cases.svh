@@ -108,6 +108,8 @@
     start_reset();
     for (int index = 0; index < setup_count; index++) host_write(case_setup[index][79:64], case_setup[index][63:0]);
     ring_period = ring_frame_period;
+    // power is taken from here on, once the ring clock runs at its real period
+    $display("FIGURE frames_start_ns %0d", $rtoi($realtime) + 100);
 
     for (int index = 0; index < item_count; index++) begin
       item = case_items[index];
