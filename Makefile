@@ -161,8 +161,8 @@ ci-layout: gds
 # what continuous integration runs, from a clean checkout
 ci: model-test ci-function placed early check-floorplan test-checks
 	$(MAKE) check-fanout
-	$(MAKE) check-fanout FANOUT_NETLIST=$(FLOW)/final.v
 	$(MAKE) ci-layout
+	$(MAKE) check-fanout FANOUT_NETLIST=$(FLOW)/final.v
 
 # the whole sign-off on a layout rebuilt from this checkout
 signoff: gds
