@@ -1,14 +1,17 @@
 Runs
 ====
 
-Each row is a run that decided something. Slack is at the slow corner in mode func unless noted, hold at the fast corner; "flow" figures are the layout tool's own timing, "sign-off" figures come from the ``signoff`` command. Area is the placed cell area without SRAMs; the SRAMs add 1.801 mm2.
+Each row is a run that decided something. Slack is at the slow corner in mode func, hold at the fast corner; "sign-off" figures come from the ``signoff`` command, the others from the layout tool's own timing. Cell area and utilization are in each record. The commit is the one whose sources made the layout.
 
-==== ===================================== ===================== ============= ========= ========= ======== ====== ========== =========================
-Run  What                                  Stage reached         WNS (ns)      TNS (ns)  Hold (ns) Overflow DRC    Cell area  Record
-==== ===================================== ===================== ============= ========= ========= ======== ====== ========== =========================
-1    first synthesis, MODES = 8            synthesis             -1.107 ideal  -722.8    n/a       n/a      n/a    1.72 mm2   r01_first_synthesis.rst
-2    first full flow                       GDS                   +0.532 s/o    0         +0.067    none     0      2.27 mm2   r02_first_layout.rst
-3    first whole sign-off on run 2         sign-off              +0.237 s/o    0         +0.069    none     0      2.27 mm2   r03_first_signoff.rst
-4    fanout fixes at the mode tiles        GDS                   -0.177 placed -0.580    n/a       none     0      see rec.   r04_fanout.rst
-                                                                 +0.325 flow   0         +0.091
-==== ===================================== ===================== ============= ========= ========= ======== ====== ========== =========================
+==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================
+Run  Commit            What                                            Stage reached                     WNS (ns)                     TNS (ns)       Hold (ns)  Overflow  DRC         Record
+==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================
+1    (pre 30d4003)     first synthesis, MODES = 8                      synthesis                         -1.107 ideal                 -722.8         n/a        n/a       n/a         r01_first_synthesis.rst
+2    30d4003, 393b2ca  first full flow                                 GDS                               +0.532 sign-off              0              +0.067     none      0           r02_first_layout.rst
+3    as run 2          first whole sign-off                            sign-off, FAIL                    +0.532                       0              +0.067     none      0           r03_first_signoff.rst
+4    4195869           fanout fixes, current layout                    GDS                               -0.177 placed, +0.325 final  -0.580 placed  +0.091     none      0           r04_fanout.rst
+5    4195869           whole sign-off on run 4                         timing group, then out of memory  all slack items pass         0              pass       none      n/a         r05_current_signoff.rst
+6    fa1b93c           power and IR on run 4                           sign-off, PASS                    n/a                          n/a            n/a        n/a       n/a         r05_current_signoff.rst
+7    fa1b93c           CI's layout from a clean checkout               GDS and layout checks             +0.208 sign-off              0              +0.068     none      n/a         r05_current_signoff.rst
+8    fa1b93c           gatesim, routing, LVS, antenna, goals on run 4  see record                        n/a                          n/a            n/a        n/a       see record  r05_current_signoff.rst
+==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================
