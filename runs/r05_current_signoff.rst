@@ -20,4 +20,12 @@ That is 44.6 mW internal, 18.4 mW switching, 15.3 mW of it in the clock, and a s
 
 Run 7 is ``make ci``'s layout part on a clean checkout: the flow to GDS, the early run, the floorplan and fanout checks with their damaged-input tests, then placement, macros, grid, slack, constraints, SDC and exceptions. All passed, with setup +0.208 ns and hold +0.068 ns. The functional part on the same checkout (lock, design, bench, mutants) also passed.
 
-Run 8 reruns gate-level simulation, routing, LVS, antenna and goals on run 4's layout. The README gives its outcome. DRC was last run on run 3's layout, where it passed in 69 minutes; it has not been run on the current layout.
+Run 8 reran gate-level simulation, routing, LVS, antenna and goals on run 4's layout::
+
+    PASS  antenna      1 of 1 items passed, 92 s
+    PASS  gatesim      22 of 22 items passed, 363 s
+    PASS  routing      6 of 6 items passed, 677 s
+    PASS  lvs          10 of 10 items passed, 941 s
+    ERROR goals        0 of 4 items passed, 0 s
+
+Goals could not be judged in this run, since bench and placement, which measure its figures, were not part of it. They passed in run 3. DRC was last run on run 3's layout, where it passed in 69 minutes. It has not been run on the current layout.
