@@ -13,5 +13,5 @@ Run  Commit            What                                            Stage rea
 5    4195869           whole sign-off on run 4                         timing group, then out of memory  all slack items pass         0              pass       none      n/a         r05_current_signoff.rst
 6    fa1b93c           power and IR on run 4                           sign-off, PASS                    n/a                          n/a            n/a        n/a       n/a         r05_current_signoff.rst
 7    fa1b93c           CI's layout from a clean checkout               GDS and layout checks             +0.208 sign-off              0              +0.068     none      n/a         r05_current_signoff.rst
-8    fa1b93c           gatesim, routing, LVS, antenna, goals on run 4  sign-off, 4 checks pass          n/a                          n/a            n/a        none      0           r05_current_signoff.rst
+8    fa1b93c           gatesim, routing, LVS, antenna, goals on run 4  sign-off, 4 checks pass           n/a                          n/a            n/a        none      0           r05_current_signoff.rst
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================
