@@ -6,7 +6,7 @@ The block is delivered as one flat hard macro, ``jerome_wfs``, with its GDS, LEF
 Outline and pins
 ----------------
 
-The die is 3160.32 x 2026.08 um with a core of 3140.16 x 2003.40 um, long side west to east. Pins stand on the edges that the abutting blocks face:
+The die is 3160.32 x 1992.06 um (6.296 mm2) with a core of 3140.16 x 1969.38 um (6.184 mm2), long side west to east. Pins stand on the edges that the abutting blocks face:
 
 =========== ====================================================================
 Edge        Pins

@@ -15,15 +15,14 @@ set func_sdc constraints/jerome_wfs_func.sdc
 # floorplan
 # the SRAM columns fix the width: a 600 um west column, a 40 um halo, the middle SRAM (784.48 um),
 # two halos, two east SRAM columns with a 40 um channel, and a 65 um strip for the raw-frame exit,
-# so 3140 um. By the cells' LEF areas the first synthesis of the full RTL holds 1.722 mm2 of cells,
-# 0.264 mm2 more once the flops take their scan twins, and 1.801 mm2 of SRAMs: 3.787 mm2, which at
-# 62% needs 6.108 mm2 of core, 1945 um high. The mode tiles need more than that share. A MAC holds
-# about 103,000 um2 of cells with its scan twins and gains about 15% in the clock tree and repair,
-# so at 66% it needs 180,000 um2, or 230 um of height over its 784 um-wide SRAM. A tile is then
-# 191.34 + 2 x 40 + 230 = 501 um high, and four of them make a core of 2005 um (about 60%).
-# the floorplan stage prints the area figures for the netlist at hand (reports/floorplan.txt).
+# so 3140 um. The height is fixed from the frozen netlist at 62% starting utilization. By the
+# cells' LEF areas it holds 1.753 mm2 of cells, 0.278 mm2 more once the flops take their scan
+# twins, and 1.801 mm2 of SRAMs: 3.833 mm2, which at 62% needs 6.182 mm2 of core, 1968.6 um high,
+# so 521 rows (1969.38 um). A mode tile is then a quarter of that, with 221 um of logic over its
+# SRAM and halos. The floorplan stage prints these figures for the netlist at hand
+# (reports/floorplan.txt).
 set core_width 3140.0
-set core_height 2005.0
+set core_height 1969.4
 set core_margin 10.08
 set target_utilization 0.62
 set utilization_limit 0.75

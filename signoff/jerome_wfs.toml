@@ -63,3 +63,29 @@ reason = "the request held by the ring half, taken by the core half only when th
 scheme = "qualified"
 from = ["u_ring_bridge.resp_error", "u_ring_bridge.resp_rdata"]
 reason = "the response held by the core half, taken by the ring half only when the acknowledge toggle has changed after four flops"
+
+# outline fixed at RTL freeze, from the frozen netlist at 62% starting utilization
+[[goal]]
+figure = "core_width_um"
+min = 3140.15
+max = 3140.17
+
+[[goal]]
+figure = "core_height_um"
+min = 1969.37
+max = 1969.39
+
+[[goal]]
+figure = "die_width_um"
+min = 3160.31
+max = 3160.33
+
+[[goal]]
+figure = "die_height_um"
+min = 1992.05
+max = 1992.07
+
+# TopMetal2 is left to the chip
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0
