@@ -40,6 +40,8 @@ scan_in           in    16    both      scan chain inputs, chains 0 to 14 on clk
 scan_out          out   16    both      scan chain outputs
 ================= ===== ===== ========= ==================================================================
 
+After a reset the valid outputs (raw_out_valid, rec_valid, slope_valid, slope_last, ring_out_valid) are low. The data outputs and scan_out hold registers without a reset and are unknown until the first transfer or shift, so they must be read only with their valid, or in test.
+
 Record and slope words
 ----------------------
 
