@@ -9,6 +9,18 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# signal nets with two or more pins and no wire
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+set report [open $report_dir/unrouted.txt w]
+puts $report "unrouted nets [llength $unrouted]"
+foreach name $unrouted { puts $report $name }
+close $report
+
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/final.spef
 read_spef $flow_dir/final.spef
