@@ -13,3 +13,7 @@ layout_stage = FLOW_DIR=$(FLOW) SYNTH_NETLIST=$(SYNTH)/jerome_wfs.v FLOW_HOOKS=t
 
 # $(call bench_simulate,FILE_LIST,TOP,SEED,PLUSARGS,RANDOM_START): one bench run in the simulator
 bench_simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads 4 $(if $(5),--two-state=random:$(3) --two-state-module jerome_wfs) $(4)
+
+# equivalence of the routed netlist and gate-level runs
+include tools/equiv.mk
+include tools/gatesim.mk
