@@ -8,7 +8,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := constraints/jerome_wfs_func.sdc constraints/jerome_wfs_shift.sdc
 SETTINGS := flow/settings.tcl tools/layout_hooks.tcl
 
-.PHONY: all eco check-floorplan check-fanout test-checks synth floorplan scan pdn place stitch placed cts grt route final gds pictures early clean-flow FORCE
+.PHONY: all eco views check-floorplan check-fanout check-route check-top-metal test-checks test-route-checks synth floorplan scan pdn place stitch placed cts grt route final gds pictures early clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -137,6 +137,37 @@ test-checks: $(FLOW)/placed.def
 	FLOW_DIR=$(FLOW) sh scripts/check_floorplan_test.sh $(FLOW)/placed.def $(FLOW)/checks
 	sh scripts/fanout_test.sh $(FLOW)/checks
 
+# own checks of the routed layout: router DRC, unrouted nets, the flow's slack, TopMetal2 left empty
+PYTHON_EXE ?= python3
+
+check-route: $(FLOW)/final.def
+	python3 scripts/check_route.py $(FLOW)
+
+check-top-metal: $(FLOW)/jerome_wfs.gds
+	$(PYTHON_EXE) scripts/check_top_metal.py $(FLOW)/jerome_wfs.gds
+
+test-route-checks: $(FLOW)/final.def
+	@mkdir -p $(FLOW)/checks
+	sh scripts/check_route_test.sh $(FLOW) $(FLOW)/checks/route
+	PYTHON_EXE=$(PYTHON_EXE) sh scripts/check_top_metal_test.sh $(FLOW)/checks/top_metal
+
+# hand-off views: abstract, a timing model per corner (one session each), the netlist, parasitics
+# and constraints
+VIEWS := $(FLOW)/views
+
+views: $(VIEWS)/jerome_wfs_slow.lib $(VIEWS)/jerome_wfs_fast.lib $(VIEWS)/jerome_wfs_func.sdc $(VIEWS)/jerome_wfs_shift.sdc
+	cp $(FLOW)/final.v $(VIEWS)/jerome_wfs.v
+	cp $(FLOW)/final.spef $(VIEWS)/jerome_wfs.spef
+	cp $(FLOW)/jerome_wfs.gds $(VIEWS)/jerome_wfs.gds
+
+$(VIEWS)/jerome_wfs_slow.lib $(VIEWS)/jerome_wfs_fast.lib: $(VIEWS)/jerome_wfs_%.lib: $(FLOW)/final.def flow/views.tcl
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=$* VIEW_DIR=$(VIEWS) $(call layout_stage,flow/views.tcl,$(LOGS)/views_$*.log)
+
+$(VIEWS)/jerome_wfs_func.sdc $(VIEWS)/jerome_wfs_shift.sdc: $(VIEWS)/jerome_wfs_%.sdc: $(FLOW)/final.def flow/views.tcl constraints/jerome_wfs_%.sdc
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=slow VIEW_MODE=$* VIEW_DIR=$(VIEWS) $(call layout_stage,flow/views.tcl,$(LOGS)/views_$*_sdc.log)
+
 clean-flow:
 	rm -rf $(FLOW) $(SYNTH)
 
@@ -153,7 +184,7 @@ SIGNOFF_JOBS ?= 8
 
 ci-function:
 	signoff lock
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
 ci-layout: gds
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,slack,constrained,sdc,exceptions -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/layout
@@ -161,10 +192,20 @@ ci-layout: gds
 # what continuous integration runs, from a clean checkout
 ci: model-test ci-function placed early check-floorplan test-checks
 	$(MAKE) check-fanout
+	$(MAKE) check-route check-top-metal test-route-checks
 	$(MAKE) ci-layout
 	$(MAKE) check-fanout FANOUT_NETLIST=$(FLOW)/final.v
+	$(MAKE) equiv scan-shift reset-x
 
-# the whole sign-off on a layout rebuilt from this checkout
+# the whole sign-off on a layout rebuilt from this checkout, then the own scripts and the hand-off
+# views; every step runs, and the target fails if any of them failed
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := check-route check-top-metal equiv scan-shift reset-x
+
 signoff: gds
-	$(MAKE) check-fanout FANOUT_NETLIST=$(FLOW)/final.v
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-fanout FANOUT_NETLIST=$(FLOW)/final.v || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "$$check failed"; status=1; }; done; \
+	$(MAKE) views || status=1; \
+	exit $$status
