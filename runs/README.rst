@@ -14,4 +14,11 @@ Run  Commit            What                                            Stage rea
 6    fa1b93c           power and IR on run 4                           sign-off, PASS                    n/a                          n/a            n/a        n/a       n/a         r05_current_signoff.rst
 7    fa1b93c           CI's layout from a clean checkout               GDS and layout checks             +0.208 sign-off              0              +0.068     none      n/a         r05_current_signoff.rst
 8    fa1b93c           gatesim, routing, LVS, antenna, goals on run 4  sign-off, 4 checks pass           n/a                          n/a            n/a        none      0           r05_current_signoff.rst
+9    750195c           outline at 62% from the frozen netlist          GDS                               -0.362 placed, +0.481 final  -4.369 placed  +0.074     none      0           r06_outline.rst
+10   09e60c5           rebuild and whole sign-off, frozen outline      sign-off, all but record pass     +0.151 sign-off              0              +0.055     none      0           r07_frozen_signoff.rst
+11   09e60c5           ECO round on run 10's database                  ECO, routed                       +0.487 flow                  0              +0.074     none      0           r07_frozen_signoff.rst
+12   09e60c5           spacing rule on every tree net                  detailed route, stopped           n/a                          n/a            n/a        none      10,905      r08_reset_tree.rst
+13   09e60c5           spacing rule on the reset tree                  GDS                               +0.323 final                 0              +0.075     none      0           r08_reset_tree.rst
+14   09e60c5           tree leaves moved to their flops                GDS                               +0.418 final                 0              +0.089     none      0           r08_reset_tree.rst
+15   09e60c5           every tree buffer moved to its loads            GDS                               +0.143 sign-off              0              +0.060     none      0           r08_reset_tree.rst
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================
