@@ -137,3 +137,30 @@ proc build_fanout_trees {pins least buffers fanout span} {
         puts "fanout tree [$root getName]: $sinks sinks, [llength $removed] buffers removed, $added placed"
     }
 }
+
+# the timed placement moves the flops after the trees are built, and a tree buffer can end up far
+# from its loads, with a long wire that its neighbours couple into. Each pass moves every buffer to
+# the center of its loads, so after one pass a level the upper buffers follow the ones below them;
+# the legalizer then finds each a site.
+proc center_tree_buffers {levels} {
+    set buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch] && [regexp {_tree_\d+$} [$inst getName]]} { lappend buffers $inst }
+    }
+    for {set pass 0} {$pass < $levels} {incr pass} {
+        foreach inst $buffers {
+            set x 0.0
+            set y 0.0
+            set loads 0
+            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                set x [expr {$x + $load_x}]
+                set y [expr {$y + $load_y}]
+                incr loads
+            }
+            if {$loads} { $inst setLocation [expr {round($x / $loads)}] [expr {round($y / $loads)}] }
+        }
+    }
+    return [llength $buffers]
+}

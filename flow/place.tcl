@@ -68,6 +68,8 @@ puts "tie cells for SRAM pins: $ties"
 
 global_placement -timing_driven -incremental -density $place_density
 
+puts "tree buffers centered on their loads: [center_tree_buffers $tree_levels]"
+
 # the regions have done their work; the clock tree and the repairs need room inside the tiles
 foreach region [$block getRegions] {
     foreach group [$region getGroups] { odb::dbGroup_destroy $group }
