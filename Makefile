@@ -8,7 +8,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := constraints/jerome_wfs_func.sdc constraints/jerome_wfs_shift.sdc
 SETTINGS := flow/settings.tcl tools/layout_hooks.tcl
 
-.PHONY: all eco views check-floorplan check-fanout check-route check-top-metal test-checks test-route-checks synth floorplan scan pdn place stitch placed cts grt route final gds pictures early clean-flow FORCE
+.PHONY: all eco views layout-picture check-floorplan check-fanout check-route check-top-metal test-checks test-route-checks synth floorplan scan pdn place stitch placed cts grt route final gds pictures early clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -112,6 +112,10 @@ $(FLOW)/jerome_wfs.gds: $(FLOW)/final.def flow/gds.py
 
 pictures: $(FLOW)/placed.png $(FLOW)/final.png
 
+# the README's picture of the finished layout, committed
+layout-picture: $(FLOW)/final.def flow/picture.tcl
+	DEF=$< PNG=doc/layout.png WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture_doc.log 2>&1
+
 $(FLOW)/%.png: $(FLOW)/%.def flow/picture.tcl
 	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture_$*.log 2>&1
 
@@ -196,6 +200,7 @@ ci: model-test ci-function placed early check-floorplan test-checks
 	$(MAKE) ci-layout
 	$(MAKE) check-fanout FANOUT_NETLIST=$(FLOW)/final.v
 	$(MAKE) equiv scan-shift reset-x
+	$(MAKE) equiv-test scan-shift-test reset-x-test
 
 # the whole sign-off on a layout rebuilt from this checkout, then the own scripts and the hand-off
 # views; every step runs, and the target fails if any of them failed

@@ -3,4 +3,5 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_def $::env(DEF)
-save_image -width 2000 $::env(PNG)
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 2000}]
+save_image -width $width $::env(PNG)
