@@ -16,9 +16,9 @@ The plan was reviewed against the requirements before design work, and again in 
    * - R1
      - The east region (1465 to 3070 um) is 4 um narrower than two 784.48 um SRAMs and a 40 um channel, with no room left for the raw-frame exit registers.
      - high
-     - Core about 3140 x 2005 um; east region 1465 to 3140 um with the channel aligned between the two SRAM columns.
+     - Core 3140 um wide (about 3140 x 2005 um in the plan, 3140.16 x 1969.38 um from RTL freeze on); east region 1465 to 3140 um with the channel aligned between the two SRAM columns.
      - floorplan check in CI; first placement
-     - passes: floorplan check on runs 2 and 4
+     - passes: floorplan check on runs 2, 4, 9 and 16
    * - R2
      - Frame N+1's pix_sof arrives while frame N drains, reconstructs and streams, so one configuration copy gives frame N the next tag and grid.
      - high

@@ -1,7 +1,22 @@
 Jerome-WFS integration notes
 ============================
 
-The block is delivered as one flat hard macro, ``jerome_wfs``, with its GDS, LEF, the routed netlist, the SDC of both modes, parasitics and timing views at the slow and fast corners. The flow builds them under build/ (``make gds`` for the layout; the views come from the same database).
+The block is delivered as one flat hard macro, ``jerome_wfs``, with its GDS, LEF, the routed netlist, the SDC of both modes, parasitics and timing views at the slow and fast corners. ``make views`` writes them from the finished database to build/flow/views:
+
+======================== ========================================================================
+File                     Contents
+======================== ========================================================================
+jerome_wfs.gds           merged layout, standard cells and SRAMs included
+jerome_wfs.lef           abstract with pins on Metal2 and Metal3 and the occupied layers blocked
+jerome_wfs_slow.lib      timing model at 1.08 V, 125 C
+jerome_wfs_fast.lib      timing model at 1.32 V, -40 C
+jerome_wfs.v             routed netlist with scan
+jerome_wfs.spef          parasitics extracted from the finished layout
+jerome_wfs_func.sdc      function mode constraints, port budgets resolved to numbers
+jerome_wfs_shift.sdc     shift mode constraints, port budgets resolved to numbers
+======================== ========================================================================
+
+Each timing model is written with only its own corner loaded, and from the constraints without the input driving cell, so that the chip's own drivers are not counted twice. The models and the SPEF use the flow's nominal extraction, and sign-off's slow and fast corners scale its capacitance by 1.12 and 0.88, so the models are estimates within that spread.
 
 Outline and pins
 ----------------
@@ -34,4 +49,4 @@ clk_core (125 MHz) and clk_ring (25 MHz) are asynchronous and each has its own t
 Test
 ----
 
-test_mode and scan_en are high in scan shift. There are 16 chains, chains 0 to 14 on clk_core and chain 15 on clk_ring, between scan_in[i] and scan_out[i]. The SRAMs are outside the chains. In functional mode test_mode and scan_en must be held low.
+test_mode and scan_en are high in scan shift. There are 16 chains between scan_in[i] and scan_out[i]: chains 0 to 13 hold 1,248 flops and chain 14 holds 1,247, all on clk_core, and chain 15 holds 424 flops on clk_ring. The chain order is written by the scan stitch to build/flow/reports/scan_chains.txt. The SRAMs are outside the chains. In functional mode test_mode and scan_en must be held low.
