@@ -54,13 +54,13 @@ The plan was reviewed against the requirements before design work, and again in 
      - medium
      - Each MAC keeps its own slope registers, with further copies of the sign bits.
      - own fanout script on the synthesized and final netlists
-     - passes: fanout check on the synthesized and final netlists of run 4
+     - passes: fanout check on the synthesized and final netlists of runs 4 and 16
    * - R8
      - SRAM input hold (up to 1.38 ns at the slow corner) exceeds what the early SRAM clock branch returns, so about 1,500 inputs miss hold.
      - low
      - About one delay cell a SRAM input at the pin edges, hold repaired with a 0.1 ns margin.
      - hold slack at sign-off, both corners
-     - passes: hold slack +0.069 ns at the fast corner, run 3
+     - passes: hold slack +0.060 ns at the fast corner, run 16
    * - R9
      - Frame N is cut short in band 10 while the next set holds row 11; frame N+1's band 0 then starts with the wrong thresholds. Likewise a host rewrite of row 0 after the last band's preload is missed by the next frame.
      - high

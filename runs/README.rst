@@ -21,4 +21,7 @@ Run  Commit            What                                            Stage rea
 13   09e60c5           spacing rule on the reset tree                  GDS                               +0.323 final                 0              +0.075     none      0           r08_reset_tree.rst
 14   09e60c5           tree leaves moved to their flops                GDS                               +0.418 final                 0              +0.089     none      0           r08_reset_tree.rst
 15   09e60c5           every tree buffer moved to its loads            GDS                               +0.143 sign-off              0              +0.060     none      0           r08_reset_tree.rst
+16   6ae8c5b           rebuild and whole sign-off, centered trees      sign-off, PASS                    +0.143 sign-off              0              +0.060     none      0           r09_signoff_pass.rst
+17   f555f7a           CI script on a clean clone, empty HOME          CI, pass in 25 minutes            +0.143 sign-off              0              +0.060     none      0           r09_signoff_pass.rst
+18   6ae8c5b           stricter antenna deck on run 16's GDS           probe, no marker                  n/a                          n/a            n/a        n/a       n/a         r09_signoff_pass.rst
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================
