@@ -46,9 +46,17 @@ proc tree_split {sinks fanout span} {
 # each group gets a buffer at its centre, and the buffers are grouped again, one size larger at
 # each level, up to one top buffer and a root buffer beside the driver. The tree's nets and
 # buffers are then dont_touch, since repairs sized its leaves down past their load limit.
-proc build_tree {net buffers fanout span} {
+#
+# Above the leaves, groups are also held within $upper_span of half perimeter, so that no upper
+# branch spans the die: a sink alone in its group goes up a level unbuffered, and where no two
+# sinks fit together the limit doubles for that level. The trunk from the root buffer gets a
+# repeater every $trunk_step of distance.
+proc build_tree {net buffers fanout span upper_span trunk_step} {
     set block [ord::get_db_block]
-    set span [expr {round($span * [$block getDbUnitsPerMicron])}]
+    set units [$block getDbUnitsPerMicron]
+    set span [expr {round($span * $units)}]
+    set upper_span [expr {round($upper_span * $units)}]
+    set trunk_step [expr {round($trunk_step * $units)}]
     set sinks {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -64,7 +72,19 @@ proc build_tree {net buffers fanout span} {
     while {[llength $sinks] > 1} {
         set master [[ord::get_db] findMaster [lindex $buffers [expr {min($level, [llength $buffers] - 1)}]]]
         set next {}
-        foreach group [tree_split $sinks $fanout [expr {$level ? 1 << 40 : $span}]] {
+        if {$level == 0} {
+            set groups [tree_split $sinks $fanout $span]
+        } else {
+            set limit $upper_span
+            while {[llength [set groups [tree_split $sinks $fanout $limit]]] == [llength $sinks]} {
+                set limit [expr {2 * $limit}]
+            }
+        }
+        foreach group $groups {
+            if {$level > 0 && [llength $group] == 1} {
+                lappend next [lindex $group 0]
+                continue
+            }
             set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group]))}]
             set inst [odb::dbInst_create $block $master ${name}_tree_$count]
@@ -99,14 +119,26 @@ proc build_tree {net buffers fanout span} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend buffers_made $inst
-    set trunk [odb::dbNet_create $block ${name}_trunk]
-    [$inst findITerm X] connect $trunk
-    [lindex $sinks 0 0] connect $trunk
     [$inst findITerm A] connect $net
-    lappend branches $trunk
+    lassign [lindex $sinks 0] top top_x top_y
+    set repeaters [expr {int((abs($top_x - $x) + abs($top_y - $y)) / $trunk_step)}]
+    set driver $inst
+    for {set step 1} {$step <= $repeaters + 1} {incr step} {
+        set trunk [odb::dbNet_create $block ${name}_trunk[expr {$step > 1 ? "_$step" : ""}]]
+        [$driver findITerm X] connect $trunk
+        lappend branches $trunk
+        if {$step > $repeaters} break
+        set driver [odb::dbInst_create $block [$inst getMaster] ${name}_tree_repeater_${step}_of_$repeaters]
+        $driver setLocation [expr {round($x + ($top_x - $x) * $step / ($repeaters + 1.0))}] \
+            [expr {round($y + ($top_y - $y) * $step / ($repeaters + 1.0))}]
+        $driver setPlacementStatus PLACED
+        lappend buffers_made $driver
+        [$driver findITerm A] connect $trunk
+    }
+    $top connect $trunk
     foreach branch $branches { $branch setDoNotTouch 1 }
     foreach inst $buffers_made { $inst setDoNotTouch 1 }
-    return [incr count]
+    return [llength $buffers_made]
 }
 
 proc fanout_tree_roots {pins least} {
@@ -127,40 +159,23 @@ proc fanout_tree_roots {pins least} {
     return $found
 }
 
-proc build_fanout_trees {pins least buffers fanout span} {
+# builds a tree on each net with at least $least sinks, or, given $only, again on those nets alone;
+# returns the nets' names
+proc build_fanout_trees {pins least buffers fanout span upper_span trunk_step {only {}}} {
+    set built {}
     dict for {root sinks} [fanout_tree_roots $pins $least] {
+        if {[llength $only] && [lsearch -exact $only [$root getName]] < 0} continue
+        lappend built [$root getName]
         set removed [tree_buffers $root]
-        if {[llength $removed]} { remove_buffers [lmap inst $removed { $inst getName }] }
         $root setDoNotTouch 0
-        set added [build_tree $root $buffers $fanout $span]
+        foreach inst $removed {
+            $inst setDoNotTouch 0
+            [[$inst findITerm X] getNet] setDoNotTouch 0
+        }
+        if {[llength $removed]} { remove_buffers [lmap inst $removed { $inst getName }] }
+        set added [build_tree $root $buffers $fanout $span $upper_span $trunk_step]
         $root setDoNotTouch 1
         puts "fanout tree [$root getName]: $sinks sinks, [llength $removed] buffers removed, $added placed"
     }
-}
-
-# the timed placement moves the flops after the trees are built, and a tree buffer can end up far
-# from its loads, with a long wire that its neighbours couple into. Each pass moves every buffer to
-# the center of its loads, so after one pass a level the upper buffers follow the ones below them;
-# the legalizer then finds each a site.
-proc center_tree_buffers {levels} {
-    set buffers {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst isDoNotTouch] && [regexp {_tree_\d+$} [$inst getName]]} { lappend buffers $inst }
-    }
-    for {set pass 0} {$pass < $levels} {incr pass} {
-        foreach inst $buffers {
-            set x 0.0
-            set y 0.0
-            set loads 0
-            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-                if {![$iterm isInputSignal]} continue
-                lassign [[$iterm getInst] getLocation] load_x load_y
-                set x [expr {$x + $load_x}]
-                set y [expr {$y + $load_y}]
-                incr loads
-            }
-            if {$loads} { $inst setLocation [expr {round($x / $loads)}] [expr {round($y / $loads)}] }
-        }
-    }
-    return [llength $buffers]
+    return $built
 }

@@ -41,7 +41,8 @@ buffer_ports
 # timed placement then goes on from there with the trees built, so that its repairs see them.
 global_placement -density $place_density
 source flow/fanout_trees.tcl
-build_fanout_trees $tree_pins $tree_least_sinks $tree_buffers $tree_fanout $tree_span
+set tree_nets [build_fanout_trees $tree_pins $tree_least_sinks $tree_buffers $tree_fanout $tree_span \
+    $tree_upper_span $tree_trunk_step]
 
 # a tie cell beside each tied SRAM pin, since one tie across an SRAM's inputs breaks their slew limit
 set ties 0
@@ -68,7 +69,9 @@ puts "tie cells for SRAM pins: $ties"
 
 global_placement -timing_driven -incremental -density $place_density
 
-puts "tree buffers centered on their loads: [center_tree_buffers $tree_levels]"
+# the timed placement moves the flops, so the same trees are built again from where they now stand
+build_fanout_trees $tree_pins $tree_least_sinks $tree_buffers $tree_fanout $tree_span $tree_upper_span \
+    $tree_trunk_step $tree_nets
 
 # the regions have done their work; the clock tree and the repairs need room inside the tiles
 foreach region [$block getRegions] {

@@ -78,8 +78,10 @@ set tree_least_sinks 64
 set tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set tree_span 150.0
 set tree_fanout 8
-# the scan-enable tree, the larger, has five levels of buffers above its 19,313 sinks
-set tree_levels 6
+# above the leaves, no group wider than this half perimeter, and a trunk repeater every this
+# distance, so that no reset wire spans the die (the router's crosstalk estimate, runs 19 to 21)
+set tree_upper_span 1000.0
+set tree_trunk_step 1000.0
 
 # clock tree: the kit's fanout limit of 8 binds the tree as well
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
