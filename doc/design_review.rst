@@ -18,7 +18,7 @@ The plan was reviewed against the requirements before design work, and again in 
      - high
      - Core 3140 um wide (about 3140 x 2005 um in the plan, 3140.16 x 1969.38 um from RTL freeze on); east region 1465 to 3140 um with the channel aligned between the two SRAM columns.
      - floorplan check in CI; first placement
-     - passes: floorplan check on runs 2, 4, 9 and 16
+     - passes: floorplan check on runs 2, 4, 9, 16 and 22
    * - R2
      - Frame N+1's pix_sof arrives while frame N drains, reconstructs and streams, so one configuration copy gives frame N the next tag and grid.
      - high
@@ -54,13 +54,13 @@ The plan was reviewed against the requirements before design work, and again in 
      - medium
      - Each MAC keeps its own slope registers, with further copies of the sign bits.
      - own fanout script on the synthesized and final netlists
-     - passes: fanout check on the synthesized and final netlists of runs 4 and 16
+     - passes: fanout check on the synthesized and final netlists of runs 4, 16 and 22
    * - R8
      - SRAM input hold (up to 1.38 ns at the slow corner) exceeds what the early SRAM clock branch returns, so about 1,500 inputs miss hold.
      - low
      - About one delay cell a SRAM input at the pin edges, hold repaired with a 0.1 ns margin.
      - hold slack at sign-off, both corners
-     - passes: hold slack +0.060 ns at the fast corner, run 16
+     - passes: hold slack +0.069 ns at the fast corner, run 22
    * - R9
      - Frame N is cut short in band 10 while the next set holds row 11; frame N+1's band 0 then starts with the wrong thresholds. Likewise a host rewrite of row 0 after the last band's preload is missed by the next frame.
      - high

@@ -24,4 +24,11 @@ Run  Commit            What                                            Stage rea
 16   6ae8c5b           rebuild and whole sign-off, centered trees      sign-off, PASS                    +0.143 sign-off              0              +0.060     none      0           r09_signoff_pass.rst
 17   f555f7a           CI script on a clean clone, empty HOME          CI, pass in 25 minutes            +0.143 sign-off              0              +0.060     none      0           r09_signoff_pass.rst
 18   6ae8c5b           stricter antenna deck on run 16's GDS           probe, no marker                  n/a                          n/a            n/a        n/a       n/a         r09_signoff_pass.rst
+19   c75bc82           upper tree branches span-limited, trunk         GDS                               +0.441 flow                  0              +0.071     none      0           r10_reset_tree_rebuilt.rst
+                       repeaters
+20   c75bc82           trees built again after the timed placement     GDS, not taken                    +0.189 flow                  0              +0.074     none      0           r10_reset_tree_rebuilt.rst
+21   c75bc82           as 20, the same two trees only                  GDS, sign-off slack only          +0.520 sign-off              0              +0.069     none      0           r10_reset_tree_rebuilt.rst
+22   122c11e           rebuild and whole sign-off, rebuilt trees       sign-off, PASS                    +0.520 sign-off              0              +0.069     none      0           r10_reset_tree_rebuilt.rst
+23   122c11e           CI script on a clean clone, empty HOME          CI, pass in 29 minutes            +0.520 sign-off              0              +0.069     none      0           r10_reset_tree_rebuilt.rst
+24   122c11e           stricter antenna deck on run 22's GDS           probe, no marker                  n/a                          n/a            n/a        n/a       n/a         r10_reset_tree_rebuilt.rst
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================
