@@ -15,6 +15,31 @@ NODE_ID      8'h05   the node's address on the register ring
 
 MODES is 8 in the delivered block. Twelve SRAMs are then present (two window-table banks, two slope banks, eight matrix banks), which is what the macro-area limit asks for.
 
+Size
+----
+
+The planned size is 102,000 synthesized cells at MODES = 8, the top of the parameter's range. The first estimate of about 115,000 cells assumed one adder set for every window of the moment banks (19,000 cells). Each bank shares one adder set among its sixteen windows instead, so the trial synthesis of the full RTL gave 102,684 cells. The planned size is that figure, rounded. The size limit allows 1.5 times it (153,000 cells), close to the 150,000 synthesized cells that sign-off handles in one level.
+
+=================================================== ======== =========
+Unit                                                Cells    Estimate
+=================================================== ======== =========
+mode tiles, eight (6,913 each)                      55,304   56,000
+pixel lanes                                         11,610   9,000
+segmented reduction                                 8,999    7,000
+moment banks                                        7,189    19,000
+window table                                        4,656    3,000
+configuration registers, ring node and ring bridge  4,507    2,500
+centroid divider                                    4,387    5,000
+frame control                                       1,596
+output stage                                        1,262
+slope unit                                          1,061
+reconstruction control                              649
+raw-frame path                                      548
+rest of the netlist                                 916
+=================================================== ======== =========
+
+The cells by unit come from the trial synthesis at the slow corner, before scan. Scan twins, the clock tree and timing repair add about 25,000 cells in layout (126,998 placed cells in run 22, the layout of commit 122c11e).
+
 Frame format
 ------------
 

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 230000
+cells = 102000
 
 [limits]
 ir_drop_pct = 3
@@ -101,3 +101,8 @@ max = 262144
 [[goal]]
 figure = "macro_area_um2"
 min = 1801000
+
+[[goal]]
+figure = "die_area_um2"
+min = 6290000
+max = 6300000
