@@ -220,6 +220,34 @@ The core is 3140.16 x 1969.38 um (6.184 mm2), long side west to east, sized from
 
 The clocks enter on the south edge. The core tree is balanced from the die centre with at most eight loads a buffer. The SRAM clock pins hang on an earlier branch, because an SRAM's clock-to-output (6.4 to 6.6 ns at the slow corner) leaves little of the 8 ns period for the capture register. The SRAM inputs' hold is then met by delay cells at the pin edges.
 
+Clock gating
+------------
+
+A register group that loads on an enable and holds for most cycles is clocked through its own clock gate (jw_clock_gate, an sg13g2_slgcp_1 cell). The gate's enable is the group's load condition, so the group loads in exactly the cycles in which a plain enable would load it. Where a group loads under several conditions with different data, the gate takes the OR of the conditions and the data select stays. The test enable of every gate is scan_en, so in shift mode every gate passes its clock and every flop shifts. Gates in the ring node and in the ring half of the bridge take clk_ring.
+
+A gate in front of registers with a reset also opens while that reset is asserted, so that they take their reset values on clock edges too. A reset that is low from time zero has no falling edge in a two-state simulator. The bridge's held request (held_write, held_addr, held_wdata) also loads on every clk_ring edge during a ring reset, and its held response (resp_error, resp_rdata) on every clk_core edge during a core reset. Those resets clear the write flag and the error bit that the copies follow, and the other half of the bridge can still read a copy in the few cycles before it sees the reset.
+
+Registers that load in every cycle (pipeline stages, the grid sample in frame control, the grid check in the configuration registers, the slope unit's x quotient and reference) have no enable and no gate. The flops of jw_sync and jw_reset_sync, the bridge's toggles and their delay flops are never gated. In the frame control, slope unit, ring node, ring bridge and configuration registers these groups stay on a plain enable:
+
+======================== ============================================ ====== ==========================================
+Unit                     Registers                                    Bits   Reason
+======================== ============================================ ====== ==========================================
+frame control            beat_x, beat_y                               18     steps on every beat of a frame
+frame control            frame_open, frame_full, frame_ok             1 each one-bit flags
+configuration registers  bank_wait, error                             1 each one-bit flags
+slope unit               write_pointer, read_pointer                  2 each two-bit pointers of the reference queue
+ring node                in_index                                     2      word count, steps on every ring word
+ring node                taking, in_flight, req_write, resp_pending,  1 each one-bit flags
+                         queue_valid
+ring node                resp_step                                    2      state machine of the response
+ring node                queue_head, queue_tail, queue_count          2 each two-bit pointers of the pass-through queue
+ring bridge              ring_busy, done_error, core_busy, discard,   1 each one-bit flags
+                         write
+ring bridge              req_toggle, ack_toggle, req_delay1,          1 each crossing toggles and their delay and
+                         req_delay2, req_seen, ack_delay1,                   seen flops, never gated
+                         ack_delay2, ack_seen
+======================== ============================================ ====== ==========================================
+
 Test
 ----
 

@@ -123,6 +123,7 @@ module jerome_wfs #(
   jw_frame_ctrl u_frame_ctrl (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .pix_valid       (pix_valid),
     .pix_sof         (pix_sof),
     .pix_tag         (pix_tag),
@@ -394,6 +395,7 @@ module jerome_wfs #(
   jw_slope_unit u_slope_unit (
     .clk              (clk_core),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .drain_even_valid (drain_even_valid),
     .drain_even_row   (drain_even_row),
     .drain_even_col   (drain_even_col),
@@ -565,6 +567,7 @@ module jerome_wfs #(
   ) u_ring_node (
     .clk            (clk_ring),
     .rst_n          (ring_rst_n),
+    .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -584,6 +587,7 @@ module jerome_wfs #(
     .rst_ring_n      (ring_rst_n),
     .clk_core        (clk_core),
     .rst_core_n      (rst_n),
+    .scan_en         (scan_en),
     .ring_start      (br_start),
     .ring_write      (br_write),
     .ring_addr       (br_addr),
@@ -606,6 +610,7 @@ module jerome_wfs #(
   ) u_config_regs (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .acc_valid      (acc_valid),
     .acc_write      (acc_write),
     .acc_addr       (acc_addr),

@@ -3,6 +3,7 @@ module jw_config_regs #(
 ) (
   input                clk,
   input                rst_n,
+  input                scan_en,
 
   input                acc_valid,
   input                acc_write,
@@ -62,6 +63,10 @@ module jw_config_regs #(
   wire bank_access = acc_valid && bank_ok;
   wire grid_write = acc_valid && acc_write && reg_writable;
 
+  // a gate in front of registers with a reset also opens while the reset is asserted, because a
+  // reset that is low from time zero has no falling edge in a two-state simulator
+  wire reset_active = !rst_n;
+
   // grid registers
   reg [10:0] x0;
   reg [10:0] y0;
@@ -70,27 +75,58 @@ module jw_config_regs #(
   reg [5:0]  nx;
   reg [5:0]  ny;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire origin_clk;
+  wire pitch_clk;
+  wire size_clk;
+
+  jw_clock_gate u_cg_origin (
+    .clk     (clk),
+    .enable  ((grid_write && is_origin) || reset_active),
+    .scan_en (scan_en),
+    .gclk    (origin_clk)
+  );
+
+  jw_clock_gate u_cg_pitch (
+    .clk     (clk),
+    .enable  ((grid_write && is_pitch) || reset_active),
+    .scan_en (scan_en),
+    .gclk    (pitch_clk)
+  );
+
+  jw_clock_gate u_cg_size (
+    .clk     (clk),
+    .enable  ((grid_write && is_size) || reset_active),
+    .scan_en (scan_en),
+    .gclk    (size_clk)
+  );
+
+  always @(posedge origin_clk or negedge rst_n) begin
     if (!rst_n) begin
       x0 <= 11'd0;
       y0 <= 11'd0;
+    end else begin
+      x0 <= acc_wdata[10:0];
+      y0 <= acc_wdata[26:16];
+    end
+  end
+
+  always @(posedge pitch_clk or negedge rst_n) begin
+    if (!rst_n) begin
       px <= 12'd64;
       py <= 12'd64;
+    end else begin
+      px <= acc_wdata[11:0];
+      py <= acc_wdata[27:16];
+    end
+  end
+
+  always @(posedge size_clk or negedge rst_n) begin
+    if (!rst_n) begin
       nx <= 6'd32;
       ny <= 6'd32;
-    end else if (grid_write) begin
-      if (is_origin) begin
-        x0 <= acc_wdata[10:0];
-        y0 <= acc_wdata[26:16];
-      end
-      if (is_pitch) begin
-        px <= acc_wdata[11:0];
-        py <= acc_wdata[27:16];
-      end
-      if (is_size) begin
-        nx <= acc_wdata[5:0];
-        ny <= acc_wdata[13:8];
-      end
+    end else begin
+      nx <= acc_wdata[5:0];
+      ny <= acc_wdata[13:8];
     end
   end
 
@@ -145,11 +181,19 @@ module jw_config_regs #(
   generate
     for (index = 0; index < 7; index = index + 1) begin : g_counter
       reg [15:0] count;
+      wire       count_clk;
 
-      always @(posedge clk or negedge rst_n) begin
+      jw_clock_gate u_cg_count (
+        .clk     (clk),
+        .enable  ((events[index] && count != 16'hffff) || reset_active),
+        .scan_en (scan_en),
+        .gclk    (count_clk)
+      );
+
+      always @(posedge count_clk or negedge rst_n) begin
         if (!rst_n)
           count <= 16'd0;
-        else if (events[index] && count != 16'hffff)
+        else
           count <= count + 16'd1;
       end
 
@@ -199,25 +243,44 @@ module jw_config_regs #(
   wire [3:0] next_target = is_matrix ? {1'b1, acc_addr[11:9]} : {2'b00, is_slope, acc_addr[0]};
   wire [8:0] next_bank_addr = is_matrix ? acc_addr[8:0] : {acc_addr[9:5], acc_addr[4:1]};
 
+  wire bank_clk;
+  wire bank_wdata_clk;
+
+  jw_clock_gate u_cg_bank (
+    .clk     (clk),
+    .enable  (bank_access || reset_active),
+    .scan_en (scan_en),
+    .gclk    (bank_clk)
+  );
+
+  jw_clock_gate u_cg_bank_wdata (
+    .clk     (clk),
+    .enable  (bank_access),
+    .scan_en (scan_en),
+    .gclk    (bank_wdata_clk)
+  );
+
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       start <= 1'b0;
+    else
+      start <= bank_access;
+  end
+
+  always @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
       target <= 4'd0;
       bank_addr <= 9'd0;
       bank_we <= 1'b0;
     end else begin
-      start <= bank_access;
-      if (bank_access) begin
-        target <= next_target;
-        bank_addr <= next_bank_addr;
-        bank_we <= acc_write;
-      end
+      target <= next_target;
+      bank_addr <= next_bank_addr;
+      bank_we <= acc_write;
     end
   end
 
-  always @(posedge clk) begin
-    if (bank_access)
-      bank_wdata <= acc_wdata;
+  always @(posedge bank_wdata_clk) begin
+    bank_wdata <= acc_wdata;
   end
 
   assign hb_start = start;
@@ -262,11 +325,17 @@ module jw_config_regs #(
     end
   end
 
-  always @(posedge clk) begin
-    if (reg_access)
-      rdata <= {32'd0, reg_rdata};
-    else if (bank_finish)
-      rdata <= bank_rdata;
+  wire rdata_clk;
+
+  jw_clock_gate u_cg_rdata (
+    .clk     (clk),
+    .enable  (reg_access || bank_finish),
+    .scan_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always @(posedge rdata_clk) begin
+    rdata <= reg_access ? {32'd0, reg_rdata} : bank_rdata;
   end
 
   assign acc_done = done;

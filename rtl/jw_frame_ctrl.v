@@ -1,6 +1,7 @@
 module jw_frame_ctrl (
   input             clk,
   input             rst_n,
+  input             scan_en,
 
   input             pix_valid,
   input             pix_sof,
@@ -97,12 +98,18 @@ module jw_frame_ctrl (
   reg [5:0]  frame_nx;
   reg [5:0]  frame_ny;
   reg        frame_ok;
+  wire       frame_size_clk;
 
-  always @(posedge clk) begin
-    if (start_now) begin
-      frame_nx <= grid_nx;
-      frame_ny <= grid_ny;
-    end
+  jw_clock_gate u_cg_frame_size (
+    .clk     (clk),
+    .enable  (start_now),
+    .scan_en (scan_en),
+    .gclk    (frame_size_clk)
+  );
+
+  always @(posedge frame_size_clk) begin
+    frame_nx <= grid_nx;
+    frame_ny <= grid_ny;
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -141,15 +148,21 @@ module jw_frame_ctrl (
   reg [11:0] frame_py;
   reg [12:0] frame_x0_px;
   reg [15:0] frame_tag;
+  wire       frame_clk;
 
-  always @(posedge clk) begin
-    if (frame_start) begin
-      frame_x0 <= start_x0;
-      frame_px <= start_px;
-      frame_py <= start_py;
-      frame_x0_px <= start_x0_px;
-      frame_tag <= beat_tag;
-    end
+  jw_clock_gate u_cg_frame (
+    .clk     (clk),
+    .enable  (frame_start),
+    .scan_en (scan_en),
+    .gclk    (frame_clk)
+  );
+
+  always @(posedge frame_clk) begin
+    frame_x0 <= start_x0;
+    frame_px <= start_px;
+    frame_py <= start_py;
+    frame_x0_px <= start_x0_px;
+    frame_tag <= beat_tag;
   end
 
   // position of the beat in s0, with the even and the odd window of the row that the beat can
@@ -218,50 +231,115 @@ module jw_frame_ctrl (
     if (!rst_n) begin
       beat_x <= 7'd0;
       beat_y <= 11'd0;
-      band <= 6'd0;
-      even_index <= 6'd0;
-      odd_index <= 6'd1;
     end else if (start_now) begin
       beat_x <= 7'd0;
       beat_y <= 11'd0;
-      band <= 6'd0;
-      even_index <= 6'd0;
-      odd_index <= 6'd1;
     end else if (beat_used) begin
       {beat_y, beat_x} <= {beat_y, beat_x} + 18'd1;
-      if (band_end) begin
-        band <= band_after;
-      end
-      if (row_end) begin
-        even_index <= 6'd0;
-        odd_index <= 6'd1;
-      end else if (even_close) begin
-        even_index <= even_index + 6'd2;
-      end else if (odd_close) begin
-        odd_index <= odd_index + 6'd2;
-      end
     end
   end
 
+  // indexes and edges take separate gates, since only the indexes have a reset
+  // the index gates also open while the reset is asserted, because a reset that is low from time
+  // zero has no falling edge in a two-state simulator
+  wire reset_active = ~rst_n;
+  wire band_step = start_now | (beat_used & band_end);
+  wire even_step = start_now | (beat_used & (row_end | even_close));
+  wire odd_step = start_now | (beat_used & (row_end | (~even_close & odd_close)));
+
+  // band
+  wire band_clk;
+  wire band_top_clk;
+
+  jw_clock_gate u_cg_band (
+    .clk     (clk),
+    .enable  (band_step | reset_active),
+    .scan_en (scan_en),
+    .gclk    (band_clk)
+  );
+
+  jw_clock_gate u_cg_band_top (
+    .clk     (clk),
+    .enable  (band_step),
+    .scan_en (scan_en),
+    .gclk    (band_top_clk)
+  );
+
+  always @(posedge band_clk or negedge rst_n) begin
+    if (!rst_n)
+      band <= 6'd0;
+    else
+      band <= start_now ? 6'd0 : band_after;
+  end
+
+  always @(posedge band_top_clk) begin
+    band_top <= start_now ? {1'b0, grid_y0} : band_top + frame_py;
+  end
+
   // a window that closes hands its register to the window after the other one
-  always @(posedge clk) begin
-    if (start_now) begin
-      band_top <= {1'b0, grid_y0};
+  wire even_index_clk;
+  wire even_left_clk;
+  wire odd_index_clk;
+  wire odd_left_clk;
+
+  jw_clock_gate u_cg_even_index (
+    .clk     (clk),
+    .enable  (even_step | reset_active),
+    .scan_en (scan_en),
+    .gclk    (even_index_clk)
+  );
+
+  jw_clock_gate u_cg_even_left (
+    .clk     (clk),
+    .enable  (even_step),
+    .scan_en (scan_en),
+    .gclk    (even_left_clk)
+  );
+
+  jw_clock_gate u_cg_odd_index (
+    .clk     (clk),
+    .enable  (odd_step | reset_active),
+    .scan_en (scan_en),
+    .gclk    (odd_index_clk)
+  );
+
+  jw_clock_gate u_cg_odd_left (
+    .clk     (clk),
+    .enable  (odd_step),
+    .scan_en (scan_en),
+    .gclk    (odd_left_clk)
+  );
+
+  always @(posedge even_index_clk or negedge rst_n) begin
+    if (!rst_n)
+      even_index <= 6'd0;
+    else
+      even_index <= (start_now | row_end) ? 6'd0 : even_index + 6'd2;
+  end
+
+  always @(posedge even_left_clk) begin
+    if (start_now)
       even_left <= {2'b00, grid_x0};
+    else if (row_end)
+      even_left <= {2'b00, frame_x0};
+    else
+      even_left <= odd_left + {1'b0, frame_px};
+  end
+
+  always @(posedge odd_index_clk or negedge rst_n) begin
+    if (!rst_n)
+      odd_index <= 6'd1;
+    else
+      odd_index <= (start_now | row_end) ? 6'd1 : odd_index + 6'd2;
+  end
+
+  always @(posedge odd_left_clk) begin
+    if (start_now)
       odd_left <= grid_x0_px;
-    end else if (beat_used) begin
-      if (band_end) begin
-        band_top <= band_top + frame_py;
-      end
-      if (row_end) begin
-        even_left <= {2'b00, frame_x0};
-        odd_left <= frame_x0_px;
-      end else if (even_close) begin
-        even_left <= odd_left + {1'b0, frame_px};
-      end else if (odd_close) begin
-        odd_left <= even_left + {1'b0, frame_px};
-      end
-    end
+    else if (row_end)
+      odd_left <= frame_x0_px;
+    else
+      odd_left <= even_left + {1'b0, frame_px};
   end
 
   // events
@@ -426,12 +504,19 @@ module jw_frame_ctrl (
 
   // drain context, taken on the edge that registers the close of the frame's last window,
   // before a start right behind it can load the context
-  always @(posedge clk) begin
-    if (beat_used & ((even_close & even_final) | (odd_close & odd_final)) & (ly == 6'd63)) begin
-      done_tag <= frame_tag;
-      done_nx <= frame_nx;
-      done_ny <= frame_ny;
-    end
+  wire done_clk;
+
+  jw_clock_gate u_cg_done (
+    .clk     (clk),
+    .enable  (beat_used & ((even_close & even_final) | (odd_close & odd_final)) & (ly == 6'd63)),
+    .scan_en (scan_en),
+    .gclk    (done_clk)
+  );
+
+  always @(posedge done_clk) begin
+    done_tag <= frame_tag;
+    done_nx <= frame_nx;
+    done_ny <= frame_ny;
   end
 
 endmodule

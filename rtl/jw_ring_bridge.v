@@ -3,6 +3,7 @@ module jw_ring_bridge (
   input         rst_ring_n,
   input         clk_core,
   input         rst_core_n,
+  input         scan_en,
 
   input         ring_start,
   input         ring_write,
@@ -113,19 +114,35 @@ module jw_ring_bridge (
     end
   end
 
-  // the node keeps its request fields from ring_start until ring_done, so
-  // these copies take them on every edge and hold for as long as the core
-  // may read them
-  always @(posedge clk_ring) begin
+  // the copies load with the toggle and hold for as long as the core may read them. They also
+  // load on every edge of a ring reset, which clears ring_write.
+  wire held_clk;
+
+  jw_clock_gate u_cg_held (
+    .clk     (clk_ring),
+    .enable  (ring_start || !rst_ring_n),
+    .scan_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always @(posedge held_clk) begin
     held_write <= ring_write;
     held_addr <= ring_addr;
     held_wdata <= ring_wdata;
   end
 
   // core response, stable once the acknowledge has passed four flops
-  always @(posedge clk_ring) begin
-    if (ring_finish)
-      done_rdata <= resp_rdata;
+  wire done_rdata_clk;
+
+  jw_clock_gate u_cg_done_rdata (
+    .clk     (clk_ring),
+    .enable  (ring_finish),
+    .scan_en (scan_en),
+    .gclk    (done_rdata_clk)
+  );
+
+  always @(posedge done_rdata_clk) begin
+    done_rdata <= resp_rdata;
   end
 
   assign ring_done = done;
@@ -201,16 +218,33 @@ module jw_ring_bridge (
   end
 
   // ring request, stable once the toggle has passed four flops
-  always @(posedge clk_core) begin
-    if (issue) begin
-      addr <= held_addr;
-      wdata <= held_wdata;
-    end
+  wire request_clk;
+
+  jw_clock_gate u_cg_request (
+    .clk     (clk_core),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always @(posedge request_clk) begin
+    addr <= held_addr;
+    wdata <= held_wdata;
   end
 
-  // the registers hold their answer until the next access ends, which the
-  // ring cannot start before it has read this one
-  always @(posedge clk_core) begin
+  // the answer is taken at the end of its done cycle and on every edge of a core reset, which
+  // clears acc_error. It holds until the next access ends, which the ring cannot start before it
+  // has read this one.
+  wire resp_clk;
+
+  jw_clock_gate u_cg_resp (
+    .clk     (clk_core),
+    .enable  (acc_done || !rst_core_n),
+    .scan_en (scan_en),
+    .gclk    (resp_clk)
+  );
+
+  always @(posedge resp_clk) begin
     resp_error <= acc_error;
     resp_rdata <= acc_rdata;
   end

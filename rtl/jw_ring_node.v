@@ -3,6 +3,7 @@ module jw_ring_node #(
 ) (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input         ring_in_valid,
   input  [31:0] ring_in_data,
   output        ring_out_valid,
@@ -73,19 +74,45 @@ module jw_ring_node #(
   reg [63:0] req_data;
 
   wire load_read = br_done && !br_error && !req_write;
+  wire first_word = taking && in_valid && in_index == 2'd1;
 
-  always @(posedge clk) begin
-    if (take)
-      req_addr <= in_data[15:0];
+  wire request_clk;
+  wire data_low_clk;
+  wire data_high_clk;
+
+  jw_clock_gate u_cg_request (
+    .clk     (clk),
+    .enable  (take),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always @(posedge request_clk) begin
+    req_addr <= in_data[15:0];
   end
 
-  always @(posedge clk) begin
-    if (load_read)
-      req_data <= br_rdata;
-    else if (taking && in_valid && in_index == 2'd1)
-      req_data[31:0] <= in_data;
-    else if (last_word)
-      req_data[63:32] <= in_data;
+  // each half of the data words has a gate of its own, since the two words of a
+  // request arrive on different edges
+  jw_clock_gate u_cg_data_low (
+    .clk     (clk),
+    .enable  (load_read || first_word),
+    .scan_en (scan_en),
+    .gclk    (data_low_clk)
+  );
+
+  jw_clock_gate u_cg_data_high (
+    .clk     (clk),
+    .enable  (load_read || last_word),
+    .scan_en (scan_en),
+    .gclk    (data_high_clk)
+  );
+
+  always @(posedge data_low_clk) begin
+    req_data[31:0] <= load_read ? br_rdata[31:0] : in_data;
+  end
+
+  always @(posedge data_high_clk) begin
+    req_data[63:32] <= load_read ? br_rdata[63:32] : in_data;
   end
 
   // response
@@ -101,6 +128,26 @@ module jw_ring_node #(
   wire resp_begin = resp_pending && !sending && !in_valid && !prev_open && queue_empty;
   wire resp_end = (resp_step == 2'd2);
 
+  // this gate also opens while the reset is asserted, because a reset that is low from time
+  // zero has no falling edge in a two-state simulator
+  wire resp_kind_clk;
+
+  jw_clock_gate u_cg_resp_kind (
+    .clk     (clk),
+    .enable  (br_done || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (resp_kind_clk)
+  );
+
+  always @(posedge resp_kind_clk or negedge rst_n) begin
+    if (!rst_n)
+      resp_kind <= 4'd0;
+    else if (br_error)
+      resp_kind <= KIND_ERROR;
+    else
+      resp_kind <= req_write ? KIND_WRITE_ACK : KIND_READ_DATA;
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       taking <= 1'b0;
@@ -108,7 +155,6 @@ module jw_ring_node #(
       start <= 1'b0;
       req_write <= 1'b0;
       resp_pending <= 1'b0;
-      resp_kind <= 4'd0;
       resp_step <= 2'd0;
     end else begin
       start <= last_word;
@@ -126,15 +172,10 @@ module jw_ring_node #(
       if (take)
         req_write <= (in_kind == KIND_WRITE);
 
-      if (br_done) begin
+      if (br_done)
         resp_pending <= 1'b1;
-        if (br_error)
-          resp_kind <= KIND_ERROR;
-        else
-          resp_kind <= req_write ? KIND_WRITE_ACK : KIND_READ_DATA;
-      end else if (resp_end) begin
+      else if (resp_end)
         resp_pending <= 1'b0;
-      end
 
       if (resp_begin)
         resp_step <= 2'd1;
@@ -183,14 +224,34 @@ module jw_ring_node #(
     end
   end
 
-  always @(posedge clk) begin
-    if (push && queue_tail == 2'd0)
-      queue_data0 <= pass_data;
-    if (push && queue_tail == 2'd1)
-      queue_data1 <= pass_data;
-    if (push && queue_tail == 2'd2)
-      queue_data2 <= pass_data;
-  end
+  wire queue_clk0;
+  wire queue_clk1;
+  wire queue_clk2;
+
+  jw_clock_gate u_cg_queue0 (
+    .clk     (clk),
+    .enable  (push && queue_tail == 2'd0),
+    .scan_en (scan_en),
+    .gclk    (queue_clk0)
+  );
+
+  jw_clock_gate u_cg_queue1 (
+    .clk     (clk),
+    .enable  (push && queue_tail == 2'd1),
+    .scan_en (scan_en),
+    .gclk    (queue_clk1)
+  );
+
+  jw_clock_gate u_cg_queue2 (
+    .clk     (clk),
+    .enable  (push && queue_tail == 2'd2),
+    .scan_en (scan_en),
+    .gclk    (queue_clk2)
+  );
+
+  always @(posedge queue_clk0) queue_data0 <= pass_data;
+  always @(posedge queue_clk1) queue_data1 <= pass_data;
+  always @(posedge queue_clk2) queue_data2 <= pass_data;
 
   reg        head_valid;
   reg [31:0] head_data;
@@ -244,10 +305,16 @@ module jw_ring_node #(
       out_valid <= next_valid;
   end
 
-  always @(posedge clk) begin
-    if (next_valid)
-      out_data <= next_data;
-  end
+  wire out_clk;
+
+  jw_clock_gate u_cg_out (
+    .clk     (clk),
+    .enable  (next_valid),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always @(posedge out_clk) out_data <= next_data;
 
   assign ring_out_valid = out_valid;
   assign ring_out_data = out_data;

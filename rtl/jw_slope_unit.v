@@ -1,6 +1,7 @@
 module jw_slope_unit (
   input             clk,
   input             rst_n,
+  input             scan_en,
 
   input             drain_even_valid,
   input      [4:0]  drain_even_row,
@@ -40,22 +41,36 @@ module jw_slope_unit (
   assign drain_row = drain_odd_valid ? drain_odd_row : drain_even_row;
   assign drain_col = drain_odd_valid ? drain_odd_col : drain_even_col;
 
+  // a gate in front of registers with a reset also opens while the reset is asserted, because a
+  // reset that is low from time zero has no falling edge in a two-state simulator
+  wire reset_active = ~rst_n;
+  wire ref_clk;
+
+  jw_clock_gate u_cg_ref (
+    .clk     (clk),
+    .enable  (drain_valid | reset_active),
+    .scan_en (scan_en),
+    .gclk    (ref_clk)
+  );
+
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       ref_req <= 1'b0;
+    else
+      ref_req <= drain_valid;
+  end
+
+  always @(posedge ref_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ref_bank <= 1'b0;
       ref_addr <= 9'd0;
     end else begin
-      ref_req <= drain_valid;
-      if (drain_valid) begin
-        ref_bank <= drain_col[0];
-        ref_addr <= {drain_row, drain_col[4:1]};
-      end
+      ref_bank <= drain_col[0];
+      ref_addr <= {drain_row, drain_col[4:1]};
     end
   end
 
   // reference queue: Rx, Ry and the valid bit
-  // the top gives this unit no scan enable, so these entries use plain enables instead of clock gates
   reg  [32:0] ref_entry [0:3];
   reg  [1:0]  write_pointer;
   reg  [1:0]  read_pointer;
@@ -79,11 +94,24 @@ module jw_slope_unit (
     end
   end
 
-  always @(posedge clk) begin
-    if (ref_valid) begin
-      ref_entry[write_pointer] <= ref_data[48:16];
+  genvar entry;
+  generate
+    for (entry = 0; entry < 4; entry = entry + 1) begin : g_entry
+      localparam [1:0] INDEX = entry;
+      wire entry_clk;
+
+      jw_clock_gate u_cg_entry (
+        .clk     (clk),
+        .enable  (ref_valid & (write_pointer == INDEX)),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        ref_entry[entry] <= ref_data[48:16];
+      end
     end
-  end
+  endgenerate
 
   // x quotient and the window's reference, held for the y cycle
   // both load every cycle, and the queue pops on the x result, so the y cycle starts from registers
@@ -108,15 +136,28 @@ module jw_slope_unit (
     if (!rst_n) begin
       sw_valid <= 1'b0;
       sw_final <= 1'b0;
-      sw_bank <= 1'b0;
-      sw_addr <= 9'd0;
     end else begin
       sw_valid <= take_y;
       sw_final <= take_y & div_final;
-      if (take_y) begin
-        sw_bank <= div_col[0];
-        sw_addr <= {div_row, div_col[4:1]};
-      end
+    end
+  end
+
+  wire write_clk;
+
+  jw_clock_gate u_cg_write (
+    .clk     (clk),
+    .enable  (take_y | reset_active),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sw_bank <= 1'b0;
+      sw_addr <= 9'd0;
+    end else begin
+      sw_bank <= div_col[0];
+      sw_addr <= {div_row, div_col[4:1]};
     end
   end
 
