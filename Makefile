@@ -195,6 +195,7 @@ ci-layout: gds
 
 # what continuous integration runs, from a clean checkout
 ci: model-test ci-function placed early check-floorplan test-checks
+	$(MAKE) bench-row0 bench-row0-test
 	$(MAKE) check-fanout
 	$(MAKE) check-route check-top-metal test-route-checks
 	$(MAKE) ci-layout
@@ -205,7 +206,7 @@ ci: model-test ci-function placed early check-floorplan test-checks
 # the whole sign-off on a layout rebuilt from this checkout, then the own scripts and the hand-off
 # views; every step runs, and the target fails if any of them failed
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-route check-top-metal equiv scan-shift reset-x
+OWN_CHECKS := bench-row0 check-route check-top-metal equiv scan-shift reset-x
 
 signoff: gds
 	@status=0; \

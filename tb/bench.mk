@@ -80,3 +80,29 @@ bench-sim: $(BENCH_BUILD)/files.f $(BENCH_CASES)
 	$(foreach run,$(BENCH_RUNS),if $(call bench_sim_one,$(run)); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; ) \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the row-0 set check is a bound checker, which sign-off's bench may not hold, so it has a bench of its own
+BENCH_ROW0_BUILD ?= $(BENCH_BUILD)/row0
+BENCH_ROW0_DAMAGED = $(BENCH_ROW0_BUILD)/damaged
+
+.PHONY: bench-row0 bench-row0-test
+
+bench-row0:
+	$(MAKE) -f tb/bench.mk bench BENCH_BUILD=$(BENCH_ROW0_BUILD)/bench BENCH_THREADS=$(BENCH_THREADS) \
+	  BENCH_RTL="$(BENCH_RTL) tb/bench_row0_check.sv"
+
+# bit 0 of every row-0 register stuck at 1 must stop row0_rewrite with the checker's own message
+bench-row0-test:
+	@mkdir -p $(BENCH_ROW0_DAMAGED)
+	sed -e 's/| host_word;$$/| host_word | 16'"'"'d1;/' rtl/jw_window_table.v > $(BENCH_ROW0_DAMAGED)/jw_window_table.v
+	test $$(grep -c "host_word | 16'd1;" $(BENCH_ROW0_DAMAGED)/jw_window_table.v) -eq 2
+	$(MAKE) -f tb/bench.mk $(BENCH_ROW0_DAMAGED)/bench/verilator/jerome_wfs_tb BENCH_BUILD=$(BENCH_ROW0_DAMAGED)/bench \
+	  BENCH_THREADS=$(BENCH_THREADS) \
+	  BENCH_RTL="$(subst rtl/jw_window_table.v,$(BENCH_ROW0_DAMAGED)/jw_window_table.v,$(BENCH_RTL)) tb/bench_row0_check.sv"
+	@if $(BENCH_ROW0_DAMAGED)/bench/verilator/jerome_wfs_tb +test=row0_rewrite +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(BENCH_ROW0_DAMAGED)/row0_rewrite.log 2>&1; then :; fi; \
+	if grep -q 'row-0 set' $(BENCH_ROW0_DAMAGED)/row0_rewrite.log && ! { $(call bench_verdict,$(BENCH_ROW0_DAMAGED)/row0_rewrite.log); }; then \
+	  echo "row-0 set check fails on the damaged table, as it must"; \
+	else \
+	  echo "row-0 set check did not fail on the damaged table ($(BENCH_ROW0_DAMAGED)/row0_rewrite.log)"; exit 1; \
+	fi
