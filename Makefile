@@ -8,7 +8,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := constraints/jerome_wfs_func.sdc constraints/jerome_wfs_shift.sdc
 SETTINGS := flow/settings.tcl tools/layout_hooks.tcl
 
-.PHONY: all eco views layout-picture check-floorplan check-fanout check-route check-top-metal test-checks test-route-checks synth floorplan scan pdn place stitch placed cts grt route final gds pictures early clean-flow FORCE
+.PHONY: all eco views clock-report layout-picture check-floorplan check-fanout check-route check-top-metal test-checks test-route-checks synth floorplan scan pdn place stitch placed cts grt route final gds pictures early clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -106,6 +106,15 @@ eco: $(FLOW)/final.def flow/eco.tcl
 	ECO_SCRIPT=$(ECO_SCRIPT) $(call layout_stage,flow/eco.tcl,$(LOGS)/12_eco.log)
 
 gds: $(FLOW)/jerome_wfs.gds
+
+# clock arrival at every register and SRAM clock pin of the finished layout, by unit, clock gate
+# and depth of the tree; the flow's extraction unless other parasitics are named
+CLOCK_SPEF_SLOW ?= $(FLOW)/final.spef
+CLOCK_SPEF_FAST ?= $(FLOW)/final.spef
+
+clock-report: $(FLOW)/final.def flow/clock_report.tcl
+	FLOW_DIR=$(FLOW) CLOCK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CLOCK_SPEF_FAST) \
+		openroad -no_init -exit flow/clock_report.tcl > $(LOGS)/clock_report.log 2>&1
 
 $(FLOW)/jerome_wfs.gds: $(FLOW)/final.def flow/gds.py
 	klayout -zz -r flow/gds.py -rd def=$(FLOW)/final.def -rd out=$@ > $(LOGS)/11_gds.log 2>&1

@@ -218,7 +218,7 @@ Floorplan and clocking
 
 The core is 3140.16 x 1969.38 um (6.184 mm2), long side west to east, sized from the frozen netlist's 3.83 mm2 of cells, scan twins and SRAMs at 62% utilization (the figures are derived in the flow settings). The die adds a margin of about 10 um on each side and is 3160.32 x 1992.06 um (6.296 mm2). The west column holds the pixel and raw-frame entry registers at the west edge, the sixteen lanes, the reduction and the two accumulator banks. The middle column holds the slope banks as a facing pair in the north half with the divider and the slope unit between them, the window-table banks as a facing pair in the south half with the threshold registers, and the ring node and bridge at the south edge. The east region holds eight mode tiles in four rows of two, each a matrix bank in MX with its MAC above its pins, with a 40 um channel between the two SRAM columns for the north-south buses, the record register along the north edge and the raw-frame exit registers at the east edge. Macros keep a 40 um halo and stay in R0 or MX.
 
-The clocks enter on the south edge. The core tree is balanced from the die centre with at most eight loads a buffer. The SRAM clock pins hang on an earlier branch, because an SRAM's clock-to-output (6.4 to 6.6 ns at the slow corner) leaves little of the 8 ns period for the capture register. The SRAM inputs' hold is then met by delay cells at the pin edges.
+The clocks enter on the south edge. The core tree is balanced from the die centre with at most eight loads a buffer. The SRAM clock pins are built 0.5 ns ahead of the registers, because an SRAM's clock-to-output (6.4 to 6.6 ns at the slow corner) leaves little of the 8 ns period for the capture register. The branches above the registers' own nets are routed with the wide clock rule, so that the east half of the die, with its long branches, stays within the registers' skew. The SRAM inputs' hold is then met by delay cells at the pin edges.
 
 Clock gating
 ------------

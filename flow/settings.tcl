@@ -87,7 +87,12 @@ set tree_trunk_step 1000.0
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_leaves 8
-set sram_clock_levels_up 2
+# an SRAM's clock-to-output takes 6.4 to 6.7 ns of the period at the slow corner, so its clock pin
+# is built this far ahead of the registers (the moves up the tree gave 0.51 ns in run 22)
+set sram_clock_lead 0.5
+# every level above the registers' own nets gets the wide rule, because with plain wires the routed
+# branches east of the middle column came out up to 0.1 ns later than the tree foresaw
+set clock_ndr full
 set hold_margin 0.1
 set routed_hold_margin 0.03
 # sign-off times the slow corner with wires about 11% over the extraction rules, which cost the long
