@@ -37,9 +37,11 @@ module jw_slope_unit (
   wire [4:0] drain_row;
   wire [4:0] drain_col;
 
+  // the banks hold their drain words at zero outside their valid cycle and never drain together,
+  // so an or merges them and the valid flags drive no select
   assign drain_valid = drain_even_valid | drain_odd_valid;
-  assign drain_row = drain_odd_valid ? drain_odd_row : drain_even_row;
-  assign drain_col = drain_odd_valid ? drain_odd_col : drain_even_col;
+  assign drain_row = drain_even_row | drain_odd_row;
+  assign drain_col = drain_even_col | drain_odd_col;
 
   // a gate in front of registers with a reset also opens while the reset is asserted, because a
   // reset that is low from time zero has no falling edge in a two-state simulator
