@@ -84,4 +84,16 @@ The plan was reviewed against the requirements before design work, and again in 
      - medium
      - MODES stays 8; 115,000 cells is an estimate, and MODES is reconsidered only if synthesis exceeds the 150,000 cells that sign-off fits.
      - macro area at sign-off; cell count at synthesis
-     - passes: MODES = 8, 101,021 cells, twelve SRAMs
+     - passes: MODES = 8, 99,537 logic cells (run 32), twelve SRAMs
+   * - R13
+     - The frame control, slope unit, ring node, ring bridge and configuration registers hold their registers on recirculating enables and have no scan_en port, where clock gating is asked for throughout. About 1,100 register bits there are clocked in every cycle and hold their value through enable multiplexers.
+     - medium
+     - 40 register groups of these units load through jw_clock_gate with scan_en as test enable; the specification lists the groups that stay on plain enables with their reasons.
+     - bench, coverage, mutants and crossings at sign-off; power on the workload
+     - passes: run 32 (bench, coverage, mutants and crossings at sign-off); power on the workload 62.80 to 57.22 mW with the old tree (run 25)
+   * - R14
+     - Register clock skew of 0.299 ns at sign-off (run 22) against 0.24 ns of setup uncertainty, on a tree whose SRAM branch is meant to be early. The SRAM pins moved up the finished tree left long wires on the branches they joined, and the routed east half came out about 0.1 ns later than the tree builder's estimate.
+     - medium
+     - The SRAM pins get their 0.5 ns lead as latency that the tree builds, and the branches above the registers' own nets take the wide clock rule.
+     - clock arrival report (make clock-report); clocks check at sign-off
+     - passes: run 32 (skew 0.261 ns, hold +0.073 ns at the fast corner)

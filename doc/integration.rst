@@ -44,7 +44,7 @@ VDD and VSS leave the block as TopMetal1 straps over the whole core. The chip's 
 Clocks and resets
 -----------------
 
-clk_core (125 MHz) and clk_ring (25 MHz) are asynchronous and each has its own tree inside the block; the SRAM clock pins sit on an earlier branch of the core tree. Port budgets are counted from the mean clock arrival at the port registers, so the chip's clock should reach the pins with the latency of the delivered timing views. Each reset is asynchronous, active low, and must be held for at least three clk_ring and three clk_core periods with both clocks running (specification, Resets).
+clk_core (125 MHz) and clk_ring (25 MHz) are asynchronous and each has its own tree inside the block. The SRAM clock pins are built 0.5 ns ahead of the core registers. Port budgets are counted from the mean clock arrival at the port registers, so the chip's clock should reach the pins with the latency of the delivered timing views. Each reset is asynchronous, active low, and must be held for at least three clk_ring and three clk_core periods with both clocks running (specification, Resets).
 
 Test
 ----

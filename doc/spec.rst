@@ -38,7 +38,7 @@ raw-frame path                                      548
 rest of the netlist                                 916
 =================================================== ======== =========
 
-The cells by unit come from the trial synthesis at the slow corner, before scan. Scan twins, the clock tree and timing repair add about 25,000 cells in layout (126,998 placed cells in run 22, the layout of commit 122c11e).
+The cells by unit come from the trial synthesis at the slow corner, before scan. Scan twins, the clock tree and timing repair add about 25,000 cells in layout (125,798 placed cells in run 32, the layout of commit ae07cc5).
 
 Frame format
 ------------

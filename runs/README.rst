@@ -31,4 +31,14 @@ Run  Commit            What                                            Stage rea
 22   122c11e           rebuild and whole sign-off, rebuilt trees       sign-off, PASS                    +0.520 sign-off              0              +0.069     none      0           r10_reset_tree_rebuilt.rst
 23   122c11e           CI script on a clean clone, empty HOME          CI, pass in 29 minutes            +0.520 sign-off              0              +0.069     none      0           r10_reset_tree_rebuilt.rst
 24   122c11e           stricter antenna deck on run 22's GDS           probe, no marker                  n/a                          n/a            n/a        n/a       n/a         r10_reset_tree_rebuilt.rst
+25   d0c1dd9           clock gates in five more units, old tree        GDS, function, crossing, power    +0.786 flow                  0              +0.077     none      0           r11_clock_gating_and_skew.rst
+26   9f5c626           SRAM lead built by the tree, wide clock rule;   GDS, sign-off slack and clocks    +0.546 sign-off              0              +0.067     none      0           r11_clock_gating_and_skew.rst
+                       five trials
+27   4a3fa71           run 26's tree on the gated RTL                  GDS                               +0.757 flow                  0              +0.077     none      0           r11_clock_gating_and_skew.rst
+28   4a3fa71           CI script on a clean clone, empty HOME          CI, FAIL at the fanout check      n/a                          n/a            n/a        n/a       n/a         r11_clock_gating_and_skew.rst
+29   fd96d67           rebuild and whole sign-off                      sign-off, PASS                    +0.436 sign-off              0              +0.073     none      0           r11_clock_gating_and_skew.rst
+30   94e5ee8           CI script on a clean clone, empty HOME          CI, pass in 22 minutes            +0.646 flow                  0              +0.081     none      0           r11_clock_gating_and_skew.rst
+31   fd96d67           three clock trees, 0.15 ns skew bound best      GDS                               +0.524 flow                  0              +0.083     none      0           r11_clock_gating_and_skew.rst
+32   ae07cc5           rebuild and whole sign-off                      sign-off, PASS                    +0.385 sign-off              0              +0.073     none      0           r11_clock_gating_and_skew.rst
+33   ae07cc5           CI script on a clean clone, empty HOME          CI, pass in 23 minutes            +0.524 flow                  0              +0.083     none      0           r11_clock_gating_and_skew.rst
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================
