@@ -124,16 +124,16 @@ Run 32 rebuilt commit ae07cc5 in an empty build folder and ran ``make signoff SI
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS jerome_wfs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-================================= ============== ============== ==============
-Slack (ns)                        slow, 125 C    typical, 25 C  fast, -40 C
-================================= ============== ============== ==============
-func setup                        +0.385         +1.895         +2.418
-func hold                         +0.238         +0.141         +0.073
-shift setup                       +5.115         +6.344         +7.007
-shift hold                        +0.238         +0.141         +0.073
-================================= ============== ============== ==============
+=============== ============== ============== ============== ============== ============== ==============
+Slack (ns)      Run 22, slow   Run 22, typ.   Run 22, fast   Run 32, slow   Run 32, typ.   Run 32, fast
+=============== ============== ============== ============== ============== ============== ==============
+func setup      +0.520         +1.686         +2.275         +0.385         +1.895         +2.418
+func hold       +0.226         +0.143         +0.069         +0.238         +0.141         +0.073
+shift setup     +5.604         +6.613         +7.153         +5.115         +6.344         +7.007
+shift hold      +0.226         +0.143         +0.069         +0.238         +0.141         +0.073
+=============== ============== ============== ============== ============== ============== ==============
 
-No endpoint is negative, so the total negative slack is 0 in each mode and corner.
+No endpoint is negative in either run, so the total negative slack is 0 in each mode and corner.
 
 =============================== ======================= ======================= =======================
 Figure                          Run 22                  Run 29                  Run 32
