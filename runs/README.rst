@@ -41,4 +41,6 @@ Run  Commit            What                                            Stage rea
 31   fd96d67           three clock trees, 0.15 ns skew bound best      GDS                               +0.524 flow                  0              +0.083     none      0           r11_clock_gating_and_skew.rst
 32   ae07cc5           rebuild and whole sign-off                      sign-off, PASS                    +0.385 sign-off              0              +0.073     none      0           r11_clock_gating_and_skew.rst
 33   ae07cc5           CI script on a clean clone, empty HOME          CI, pass in 23 minutes            +0.524 flow                  0              +0.083     none      0           r11_clock_gating_and_skew.rst
+34   ae07cc5           CI script on a clean clone of 7b6c5a3           CI, pass in 21 minutes            +0.524 flow                  0              +0.083     none      0           r11_clock_gating_and_skew.rst
+35   ae07cc5           stricter antenna deck on run 32's GDS           probe, no marker                  n/a                          n/a            n/a        n/a       n/a         r11_clock_gating_and_skew.rst
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================

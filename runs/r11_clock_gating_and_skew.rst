@@ -1,4 +1,4 @@
-Runs 25 to 33: clock gates in five more units, the clock skew, and whole sign-offs
+Runs 25 to 35: clock gates in five more units, the clock skew, and whole sign-offs
 ==================================================================================
 
 Clock gating
@@ -156,8 +156,12 @@ mutants, all and control        100%, 95%               96.7%, 95%              
 
 With sign-off's parasitics, ``make clock-report`` puts run 32's registers between 2.635 ns (a lane register at (200, 1159) um) and 2.909 ns (a mode tile's SRAM capture register at (1497, 248) um) at the slow corner, 0.261 ns apart midway between early and late as sign-off counts it, and 0.082 ns apart at the fast corner by early arrival. The mode tiles still arrive 0.13 ns after the lanes on average (2.814 against 2.684 ns). The tighter bound is met with a deeper tree: most registers sit 15 to 17 buffers from the port, against 11 to 12 in run 22, which costs the clock 3.6 mW over run 29 and 0.05 ns of setup slack.
 
-The own checks passed in the same run: the row-0 set check's bench (11 runs), the fanout of the final netlist (largest load 16), router DRC 0, no unrouted net, flow slack +0.524 ns setup and +0.083 ns hold, TopMetal2 empty, the equivalence proof (EQUIVALENT, certificate checked), the scan shift through all 16 chains and the reset from unknown values. ``make views`` wrote the hand-off views. The router's crosstalk estimate flags one reset-tree net after detailed routing (0.63 of the supply) and seven on global routes (up to 0.74), where run 22 had none and three. The sign-off command's RTL check leaves 248 of its 61,482 compare points to random cycles (245 in run 22). The stricter antenna probe of runs 18 and 24 was not run on this layout.
+The own checks passed in the same run: the row-0 set check's bench (11 runs), the fanout of the final netlist (largest load 16), router DRC 0, no unrouted net, flow slack +0.524 ns setup and +0.083 ns hold, TopMetal2 empty, the equivalence proof (EQUIVALENT, certificate checked), the scan shift through all 16 chains and the reset from unknown values. ``make views`` wrote the hand-off views. The router's crosstalk estimate flags one reset-tree net after detailed routing (0.63 of the supply) and seven on global routes (up to 0.74), where run 22 had none and three. The sign-off command's RTL check leaves 248 of its 61,482 compare points to random cycles (245 in run 22). The stricter antenna probe of runs 18 and 24 was run on this layout's GDS as run 35, below.
 
 Run 33 was continuous integration's script on a clean clone of commit ae07cc5 with an empty HOME, beside run 32: it passed in 1,405 s (23 minutes), and its final DEF was the same as run 32's.
+
+Run 34 was the same script on a clean clone of commit 7b6c5a3, which adds only these records: it passed in 1,283 s (21 minutes).
+
+Run 35 ran the stricter antenna deck of run 18 on run 32's GDS at four threads in 1,867 s: no marker in any of its 31 rule categories.
 
 The layout picture, doc/layout.png, is drawn from run 32's layout by ``make layout-picture``.
