@@ -79,4 +79,23 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# each input's buffer stands at its pin. Placed by wire length, the buffers of the raw-frame entry
+# sat up to 1200 um from their pins, and the chip's drivers saw up to 0.22 pF of wire there.
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match input* [$buffer getName]]} continue
+    set pin [$bterm getBBox]
+    set master [$buffer getMaster]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr moved
+}
+puts "input buffers at their pins: $moved"
+
 write_db $flow_dir/4_place.odb
