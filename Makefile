@@ -8,7 +8,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := constraints/jerome_wfs_func.sdc constraints/jerome_wfs_shift.sdc
 SETTINGS := flow/settings.tcl tools/layout_hooks.tcl
 
-.PHONY: all eco views clock-report layout-picture check-floorplan check-fanout check-route check-top-metal test-checks test-route-checks synth floorplan scan pdn place stitch placed cts grt route final gds pictures early clean-flow FORCE
+.PHONY: all eco views test-view-checks clock-report layout-picture check-floorplan check-fanout check-route check-top-metal test-checks test-route-checks synth floorplan scan pdn place stitch placed cts grt route final gds pictures early clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -122,8 +122,8 @@ $(FLOW)/jerome_wfs.gds: $(FLOW)/final.def flow/gds.py
 pictures: $(FLOW)/placed.png $(FLOW)/final.png
 
 # the README's picture of the finished layout, committed
-layout-picture: $(FLOW)/final.def flow/picture.tcl
-	DEF=$< PNG=doc/layout.png WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture_doc.log 2>&1
+layout-picture: $(FLOW)/final.def flow/picture.py
+	$(PYTHON_EXE) flow/picture.py --def $< --out doc/layout.png --width 800 > $(LOGS)/picture_doc.log 2>&1
 
 $(FLOW)/%.png: $(FLOW)/%.def flow/picture.tcl
 	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture_$*.log 2>&1
@@ -164,22 +164,67 @@ test-route-checks: $(FLOW)/final.def
 	sh scripts/check_route_test.sh $(FLOW) $(FLOW)/checks/route
 	PYTHON_EXE=$(PYTHON_EXE) sh scripts/check_top_metal_test.sh $(FLOW)/checks/top_metal
 
-# hand-off views: abstract, a timing model per corner (one session each), the netlist, parasitics
-# and constraints
+# hand-off views, each timing view from a session with only its own corner loaded: parasitics by
+# sign-off's extraction, timing models, the modes' constraints with the budgets as numbers, and the
+# abstract; then the check of all of them against the finished layout
 VIEWS := $(FLOW)/views
+VIEW_WORK := $(VIEWS)/check
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jerome_wfs_$(mode)_$(corner).sdc))
+VIEW_PORTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/ports_$(mode)_$(corner)_source.txt $(VIEW_WORK)/ports_$(mode)_$(corner)_handoff.txt)) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/ports_func_$(corner)_model.txt)
+view_mode = $(word 1,$(subst _, ,$*))
+view_corner = $(word 2,$(subst _, ,$*))
 
-views: $(VIEWS)/jerome_wfs_slow.lib $(VIEWS)/jerome_wfs_fast.lib $(VIEWS)/jerome_wfs_func.sdc $(VIEWS)/jerome_wfs_shift.sdc
-	cp $(FLOW)/final.v $(VIEWS)/jerome_wfs.v
-	cp $(FLOW)/final.spef $(VIEWS)/jerome_wfs.spef
-	cp $(FLOW)/jerome_wfs.gds $(VIEWS)/jerome_wfs.gds
+VIEW_FILES := $(VIEWS)/jerome_wfs.gds $(VIEWS)/jerome_wfs.lef $(VIEWS)/jerome_wfs.v $(VIEW_SDCS) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jerome_wfs_$(corner).lib $(VIEWS)/jerome_wfs_$(corner).spef)
 
-$(VIEWS)/jerome_wfs_slow.lib $(VIEWS)/jerome_wfs_fast.lib: $(VIEWS)/jerome_wfs_%.lib: $(FLOW)/final.def flow/views.tcl
+views: $(VIEW_WORK)/views_check.txt $(VIEW_FILES)
+
+$(VIEWS)/jerome_wfs.v: $(FLOW)/final.def
 	@mkdir -p $(VIEWS)
-	VIEW_CORNER=$* VIEW_DIR=$(VIEWS) $(call layout_stage,flow/views.tcl,$(LOGS)/views_$*.log)
+	cp $(FLOW)/final.v $@
 
-$(VIEWS)/jerome_wfs_func.sdc $(VIEWS)/jerome_wfs_shift.sdc: $(VIEWS)/jerome_wfs_%.sdc: $(FLOW)/final.def flow/views.tcl constraints/jerome_wfs_%.sdc
+$(VIEWS)/jerome_wfs.gds: $(FLOW)/jerome_wfs.gds
 	@mkdir -p $(VIEWS)
-	VIEW_CORNER=slow VIEW_MODE=$* VIEW_DIR=$(VIEWS) $(call layout_stage,flow/views.tcl,$(LOGS)/views_$*_sdc.log)
+	cp $< $@
+
+$(VIEWS)/jerome_wfs_%.spef: $(FLOW)/final.def flow/extract.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	FLOW_DIR=$(FLOW) VIEW_CORNER=$* VIEW_DIR=$(VIEWS) openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $(LOGS)/views_extract_$*.log 2>&1
+
+$(VIEWS)/jerome_wfs_%.lib: $(VIEWS)/jerome_wfs_%.spef flow/views.tcl $(SETTINGS) constraints/jerome_wfs_func.sdc
+	@mkdir -p $(VIEW_WORK)
+	VIEW_STEP=model VIEW_CORNER=$* VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) $(call layout_stage,flow/views.tcl,$(LOGS)/views_model_$*.log)
+
+$(VIEWS)/jerome_wfs.lef: $(FLOW)/final.def flow/views.tcl
+	@mkdir -p $(VIEWS)
+	VIEW_STEP=lef VIEW_CORNER=slow VIEW_DIR=$(VIEWS) $(call layout_stage,flow/views.tcl,$(LOGS)/views_lef.log)
+
+$(VIEW_SDCS): $(VIEWS)/jerome_wfs_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jerome_wfs_$(corner).spef) flow/views.tcl $(SDC)
+	VIEW_STEP=sdc VIEW_MODE=$(view_mode) VIEW_CORNER=$(view_corner) VIEW_DIR=$(VIEWS) $(call layout_stage,flow/views.tcl,$(LOGS)/views_sdc_$*.log)
+
+$(VIEW_WORK)/ports_%_source.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jerome_wfs_$(corner).spef) flow/port_timing.tcl $(SDC)
+	@mkdir -p $(VIEW_WORK)
+	FLOW_DIR=$(FLOW) VIEW_CORNER=$(view_corner) VIEW_DIR=$(VIEWS) VIEW_SDC=constraints/jerome_wfs_$(view_mode).sdc VIEW_OUT=$@ \
+		openroad -no_init -no_splash -threads 2 -exit flow/port_timing.tcl > $(LOGS)/views_ports_$*_source.log 2>&1
+
+$(VIEW_WORK)/ports_%_handoff.txt: $(VIEWS)/jerome_wfs_%.sdc flow/port_timing.tcl
+	@mkdir -p $(VIEW_WORK)
+	FLOW_DIR=$(FLOW) VIEW_CORNER=$(view_corner) VIEW_DIR=$(VIEWS) VIEW_SDC=$< VIEW_OUT=$@ \
+		openroad -no_init -no_splash -threads 2 -exit flow/port_timing.tcl > $(LOGS)/views_ports_$*_handoff.log 2>&1
+
+$(VIEW_WORK)/ports_func_%_model.txt: $(VIEWS)/jerome_wfs_%.lib $(VIEWS)/jerome_wfs_func_%.sdc flow/model_timing.tcl
+	FLOW_DIR=$(FLOW) VIEW_CORNER=$* VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW_OUT=$@ \
+		sta -no_init -no_splash -exit flow/model_timing.tcl > $(LOGS)/views_ports_func_$*_model.log 2>&1
+
+$(VIEW_WORK)/views_check.txt: $(VIEW_PORTS) $(VIEWS)/jerome_wfs.lef scripts/check_views.py
+	python3 scripts/check_views.py --work $(VIEW_WORK) --lef $(VIEWS)/jerome_wfs.lef --def $(FLOW)/final.def --report $@.new
+	mv $@.new $@
+
+test-view-checks: $(VIEW_WORK)/views_check.txt
+	sh scripts/check_views_test.sh $(VIEW_WORK) $(VIEWS)/jerome_wfs.lef $(FLOW)/final.def $(FLOW)/checks/views
 
 clean-flow:
 	rm -rf $(FLOW) $(SYNTH)
@@ -211,6 +256,7 @@ ci: model-test ci-function placed early check-floorplan test-checks
 	$(MAKE) check-fanout FANOUT_NETLIST=$(FLOW)/final.v
 	$(MAKE) equiv scan-shift reset-x
 	$(MAKE) equiv-test scan-shift-test reset-x-test
+	$(MAKE) -j3 views test-view-checks
 
 # the whole sign-off on a layout rebuilt from this checkout, then the own scripts and the hand-off
 # views; every step runs, and the target fails if any of them failed
@@ -222,5 +268,5 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-fanout FANOUT_NETLIST=$(FLOW)/final.v || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "$$check failed"; status=1; }; done; \
-	$(MAKE) views || status=1; \
+	$(MAKE) -j3 views test-view-checks || status=1; \
 	exit $$status
