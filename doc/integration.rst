@@ -1,52 +1,159 @@
 Jerome-WFS integration notes
 ============================
 
-The block is delivered as one flat hard macro, ``jerome_wfs``, with its GDS, LEF, the routed netlist, the SDC of both modes, parasitics and timing views at the slow and fast corners. ``make views`` writes them from the finished database to build/flow/views:
+The block is delivered as one flat hard macro, ``jerome_wfs``, 3160.32 x 1992.06 um, with its pins on the edges that the abutting blocks face, its supplies on TopMetal1 and TopMetal2 left to the chip. The figures in these notes are from the release layout, run 39 of the run table.
 
-======================== ========================================================================
-File                     Contents
-======================== ========================================================================
-jerome_wfs.gds           merged layout, standard cells and SRAMs included
-jerome_wfs.lef           abstract with pins on Metal2 and Metal3 and the occupied layers blocked
-jerome_wfs_slow.lib      timing model at 1.08 V, 125 C
-jerome_wfs_fast.lib      timing model at 1.32 V, -40 C
-jerome_wfs.v             routed netlist with scan
-jerome_wfs.spef          parasitics extracted from the finished layout
-jerome_wfs_func.sdc      function mode constraints, port budgets resolved to numbers
-jerome_wfs_shift.sdc     shift mode constraints, port budgets resolved to numbers
-======================== ========================================================================
+Views
+-----
 
-Each timing model is written with only its own corner loaded, and from the constraints without the input driving cell, so that the chip's own drivers are not counted twice. The models and the SPEF use the flow's nominal extraction, and sign-off's slow and fast corners scale its capacitance by 1.12 and 0.88, so the models are estimates within that spread.
+``make views`` writes the views from the finished layout to build/flow/views and checks them against it (``make test-view-checks`` shows that check failing on damaged views). Each timing view is written in a session with only its own corner loaded.
+
+=============================== ======== ==================================================================
+File                            Corner   Contents
+=============================== ======== ==================================================================
+jerome_wfs.gds                  --       the merged layout that sign-off reads, standard cells and SRAMs
+                                         included
+jerome_wfs.lef                  --       abstract: pins as in the final DEF, obstructions over the whole
+                                         block on Metal1 to TopMetal1 and Via1 to TopVia1
+jerome_wfs.v                    --       routed netlist with the scan chains, without supply pins
+jerome_wfs_slow.spef            slow     parasitics, capacitance at the maximum (1.12 times nominal)
+jerome_wfs_fast.spef            fast     parasitics, capacitance at the minimum (0.88 times nominal)
+jerome_wfs_slow.lib             slow     timing model from the slow parasitics, func mode
+jerome_wfs_fast.lib             fast     timing model from the fast parasitics, func mode
+jerome_wfs_func_slow.sdc        slow     func mode constraints, budgets as numbers for this corner
+jerome_wfs_func_fast.sdc        fast     the same at the fast corner
+jerome_wfs_shift_slow.sdc       slow     shift mode constraints, budgets as numbers for this corner
+jerome_wfs_shift_fast.sdc       fast     the same at the fast corner
+=============================== ======== ==================================================================
+
+========== ====================================== ======================================== ==========
+Corner     Standard cells                         SRAM                                     Wires
+========== ====================================== ======================================== ==========
+slow       sg13g2_stdcell_slow_1p08V_125C         RM_IHPSG13_1P_512x64_c2_bm_bist          maximum RC
+                                                  slow_1p08V_125C
+fast       sg13g2_stdcell_fast_1p32V_m40C         RM_IHPSG13_1P_512x64_c2_bm_bist          minimum RC
+                                                  fast_1p32V_m55C
+========== ====================================== ======================================== ==========
+
+The parasitics are extracted as sign-off extracts them (the kit's pattern rules and the technology LEF's cut resistances), and are equal to sign-off's on every net. The hand-off constraints read on the flat layout give every port the slack that the committed constraints give, within 1 ps, in both modes and at both corners.
+
+The timing models hold the block's derates (0.95 early, 1.05 late) in their setup and hold checks but not in their delay arcs, so the chip's derates should apply to the block's delay arcs as to its own cells. A model placed in a chip netlist and timed with the hand-off constraints agrees with the flat layout within 12.1 ps on the compared arcs (pixel, raw-frame, record, rec_ready and ring ports, setup and hold) at both corners. The one port further than 20 ps is slope_ready, whose hold the slow model gives 41 ps lower than the layout has. The models are written from the func mode constraints, and three groups of ports are timed by them only approximately:
+
+=================== ===========================================================================
+Ports               Model
+=================== ===========================================================================
+scan_in, scan_out   arcs include the clock latency that the func mode bound on the chains
+                    ignores; scan is timed with the shift mode constraints on the netlist
+rst_*               the resets' recovery arcs include the clock latency that their
+                    asynchronous bound ignores
+scan_en, test_mode  held by case analysis in func mode, so the model has no arcs from them
+=================== ===========================================================================
 
 Outline and pins
 ----------------
 
-The die is 3160.32 x 1992.06 um (6.296 mm2) with a core of 3140.16 x 1969.38 um (6.184 mm2), long side west to east. Pins stand on the edges that the abutting blocks face:
+The die is 3160.32 x 1992.06 um (6.296 mm2) and the core 3140.16 x 1969.38 um (6.184 mm2), long side west to east. Every signal pin is a 0.2 x 0.72 um rectangle that reaches the die edge, on Metal3 at the west and east edges and on Metal2 at the north and south edges. The ranges are the pins' positions along their edge in the final DEF, from the die's south-west corner.
 
-=========== ====================================================================
-Edge        Pins
-=========== ====================================================================
-west        pix_valid, pix_sof, pix_tag, pix_data, raw_in_valid, raw_in_data
-east        raw_out_valid, raw_out_data
-north       rec_valid, rec_data, rec_ready, slope_valid, slope_last, slope_data,
-            slope_ready
-south       clk_core, clk_ring, rst_core_n, rst_ring_n, ring_in_*, ring_out_*,
-            test_mode, scan_en, scan_in, scan_out
-=========== ====================================================================
+====== ========= ================================= ===== ========================
+Edge   Layer     Ports                             Pins  Range (um)
+====== ========= ================================= ===== ========================
+west   Metal3    raw_in_data, raw_in_valid         273   y 1.7 to 277.2
+west   Metal3    pix_data, pix_valid, pix_sof      258   y 134.4 to 1287.7
+west   Metal3    pix_tag                           16    y 1940.4 to 1967.3
+east   Metal3    raw_out_data, raw_out_valid       273   y 1.7 to 278.0
+north  Metal2    slope_data, slope_valid,          67    x 1064.6 to 1351.7
+                 slope_last, slope_ready
+north  Metal2    rec_data, rec_valid, rec_ready    274   x 1475.5 to 3099.8
+south  Metal2    clk_core, clk_ring, rst_core_n,   5     x 910.1 to 1114.6
+                 rst_ring_n, test_mode
+south  Metal2    ring_in_*, ring_out_*, scan_en    67    x 1164.5 to 1338.2
+south  Metal2    scan_out                          16    x 1302.7 to 1322.9
+south  Metal2    scan_in                           16    x 1.9 to 7.6 and 3142.0
+                                                         to 3158.3
+====== ========= ================================= ===== ========================
 
-Signal pins are on Metal2 (north and south) and Metal3 (east and west). Routing inside the block uses Metal1 to TopMetal1. TopMetal2 is left empty for the chip.
+Every input drives one buffer placed at its pin, so the chip's driver sees a pin of at most 0.01 pF (slope_ready 0.055 pF, scan_in[5] 0.14 pF). The sign-off constraints drive every input with sg13g2_buf_4 and load the outputs with 10 fF (raw_out, ring_out, scan_out) or 20 fF (rec, slope).
+
+Clocks
+------
+
+clk_core (8 ns in func, 20 ns in shift) and clk_ring (40 ns in func, 20 ns in shift) are asynchronous, enter on the south edge and each have their own tree inside the block. The SRAM clock pins are built about 0.5 ns ahead of the registers. The latency is the propagated arrival from the clock pin at the registers, midway between the early and the late arrival, with the 5% derates. The registers' mean is sign-off's figure; the spread and the SRAM pins are from ``make clock-report`` on the same layout with the hand-off parasitics.
+
+========= ======== ============ ================== ============ =================
+Clock     Corner   Registers,   Reference          Registers,   SRAM clock pins,
+                   mean (ns)    register, early    spread (ns)  mean (ns)
+                                and late (ns)
+========= ======== ============ ================== ============ =================
+clk_core  slow     2.351        2.234, 2.469       0.277        1.964 (late)
+clk_core  fast     1.025        0.974, 1.076       0.119        0.773 (early)
+clk_ring  slow     1.296        1.231, 1.361       0.072        --
+clk_ring  fast     0.563        0.535, 0.591       0.027        --
+========= ======== ============ ================== ============ =================
+
+clk_core reaches 18,719 registers and the twelve SRAMs, clk_ring 424 registers. The reference register is the one nearest the mean at every corner (u_output_stage.g_slot[7].mode_value[27] on clk_core and u_ring_node.req_addr[14] on clk_ring).
+
+The port budgets below count from the registers' mean arrival. A chip whose registers at the block's ports are clocked that much later than the block's clock pins meets the budgets as signed off. Where the chip's tree reaches them earlier or later, the difference comes off or on the budgets, and the hand-off constraints, which give the budgets as numbers from the clock pins, show it directly.
+
+Port budgets
+------------
+
+A budget is the time that the block leaves to the outside of a port: an input's data may arrive that long after the clock edge at the registers' mean arrival, and an output's data must be taken at most that long before the next edge. The hold budgets are 0 ns at every port.
+
+=============================== ===== ====== ========== ============ ============ ============
+Ports                           Dir   Clock  func (ns)  func, slow   func, fast   shift (ns)
+                                                        number (ns)  number (ns)
+=============================== ===== ====== ========== ============ ============ ============
+pix_*                           in    core   3.2        5.669        4.276        8.0
+raw_in_*                        in    core   3.6        6.069        4.676        8.0
+raw_out_*                       out   core   3.6        1.131        2.524        8.0
+rec_ready, slope_ready          in    core   4.4        6.869        5.476        8.0
+rec_valid, rec_data, slope_*    out   core   4.4        1.931        3.324        8.0
+ring_in_*                       in    ring   16.0       17.361       16.591       8.0
+ring_out_*                      out   ring   16.0       14.639       15.409       8.0
+scan_en, test_mode              in    core   2.0        4.469        3.076        case
+scan_in, scan_out               both  both   8.0 bound  --           --           8.0
+rst_core_n, rst_ring_n          in    async  8.0 bound  --           --           10.0 bound
+=============================== ===== ====== ========== ============ ============ ============
+
+The numbers are the hand-off constraints' -max values at each corner: an input's budget plus the reference register's late arrival, an output's budget less it. The -min values are the reference register's early arrival (inputs) and its negative (outputs). In shift mode chain 15's ends and the ring ports are on clk_ring and the rest on clk_core. The bounds are set_max_delay with the clock latency ignored, on paths that have no budget: the chains carry nothing in func mode, and the resets are asynchronous.
+
+Resets
+------
+
+rst_core_n and rst_ring_n are asynchronous and active low. In func mode each is released through a two-flop synchronizer in its own domain and also reaches the other domain through two more flops. Each must be held low for at least three clk_ring periods and three clk_core periods with both clocks running, which is 120 ns with the func mode clocks. The two resets are independent: either may be asserted alone, both may be asserted together, and they may be released in either order. No port accepts a transfer while the logic behind it is in reset. After a core reset the host should wait 40 core cycles before the first pix_sof, since the window table's row-0 thresholds are reloaded in that time.
+
+In test (test_mode high) the synchronizers are bypassed and the reset pins drive the flops' resets directly, bounded at 10 ns in shift mode.
+
+Scan
+----
+
+=========== ========= ====== ================================================================
+Chains      Clock     Flops  Ends
+=========== ========= ====== ================================================================
+0 to 13     clk_core  1,248  scan_in[i] to scan_out[i]
+14          clk_core  1,247  scan_in[14] to scan_out[14]
+15          clk_ring  424    scan_in[15] to scan_out[15]
+=========== ========= ====== ================================================================
+
+Every flop outside the SRAMs is in a chain, 19,143 in all, and the SRAMs are outside them. Shift mode has test_mode and scan_en high and both clocks at 20 ns, and is timed and signed off with those clocks. scan_en high also opens every clock gate. In func mode both must be held low. The order of the flops in each chain is written by the scan stitch to build/flow/reports/scan_chains.txt. A mode with test_mode high and scan_en low (capture) is not among the signed-off modes.
 
 Power
 -----
 
-VDD and VSS leave the block as TopMetal1 straps over the whole core. The chip's TopMetal2 grid joins them with vias only. The SRAMs' VDD!, VDDARRAY! and VSS! pins are reached by Metal5 straps inside the block. The static drop limit of 3% is for the block's own grid fed at its TopMetal1 straps; the chip's own drop comes on top of it.
+VDD and VSS are pins on TopMetal1 straps that run north to south over the whole core, 4 um wide at a 60 um pitch for each net (56 VDD and 53 VSS pin shapes). The chip's TopMetal2 grid joins them with TopVia2 only. The block has no shape on TopMetal2 or TopVia2. Where the chip's TopMetal2 lines are wider than 5 um, those that run side by side for more than 50 um must keep 5 um apart (the kit's rule TM2.bR), over the block as anywhere.
 
-Clocks and resets
------------------
+Inside the block the SRAMs' VDD!, VDDARRAY! and VSS! pins are joined by Metal5 straps. The static IR drop of 0.080% on VDD and 0.098% on VSS (limit 3%) is for the block's own grid with ideal supplies at every TopMetal1 pin shape and the power of the workload. The chip's own drop comes on top of it, and its share of the limit is the chip's to set.
 
-clk_core (125 MHz) and clk_ring (25 MHz) are asynchronous and each has its own tree inside the block. The SRAM clock pins are built 0.5 ns ahead of the core registers. Port budgets are counted from the mean clock arrival at the port registers, so the chip's clock should reach the pins with the latency of the delivered timing views. Each reset is asynchronous, active low, and must be held for at least three clk_ring and three clk_core periods with both clocks running (specification, Resets).
+Estimates
+---------
 
-Test
-----
-
-test_mode and scan_en are high in scan shift. There are 16 chains between scan_in[i] and scan_out[i]: chains 0 to 13 hold 1,248 flops and chain 14 holds 1,247, all on clk_core, and chain 15 holds 424 flops on clk_ring. The chain order is written by the scan stitch to build/flow/reports/scan_chains.txt. The SRAMs are outside the chains. In functional mode test_mode and scan_en must be held low.
+=========================== ==================================================================
+Figure                      Basis
+=========================== ==================================================================
+SRAM timing and power       the SRAM's own Liberty views at each corner, not characterized here
+Power on the workload       activity from the bench's workload run without cell delays, so
+                            glitch power is left out, and the SRAM's own power tables
+Static IR drop              static, ideal supplies at the TopMetal1 pins
+Timing models               within 12.1 ps of the flat layout on the compared arcs, see Views
+Crosstalk                   not in the timing; the router's estimate only
+=========================== ==================================================================

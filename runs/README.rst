@@ -43,4 +43,9 @@ Run  Commit            What                                            Stage rea
 33   ae07cc5           CI script on a clean clone, empty HOME          CI, pass in 23 minutes            +0.524 flow                  0              +0.083     none      0           r11_clock_gating_and_skew.rst
 34   ae07cc5           CI script on a clean clone of 7b6c5a3           CI, pass in 21 minutes            +0.524 flow                  0              +0.083     none      0           r11_clock_gating_and_skew.rst
 35   ae07cc5           stricter antenna deck on run 32's GDS           probe, no marker                  n/a                          n/a            n/a        n/a       n/a         r11_clock_gating_and_skew.rst
+36   ae07cc5           make signoff, clean clone of d96ca28            sign-off, PASS in 72 minutes      +0.385 sign-off              0              +0.073     none      0           r12_hand_off_views.rst
+37   9577b8b           input buffers at their pins, views checked      GDS, sign-off slack, electrical   +0.445 sign-off              0              +0.068     none      0           r12_hand_off_views.rst
+38   7c42970           CI script on a clean clone, empty HOME          CI, pass in 28 minutes            +0.698 flow                  0              +0.081     none      0           r12_hand_off_views.rst
+39   7c42970           rebuild and whole sign-off, recorded            sign-off, PASS                    +0.445 sign-off              0              +0.068     none      0           r12_hand_off_views.rst
+42   7c42970           stricter antenna deck on run 39's GDS           probe, no marker                  n/a                          n/a            n/a        n/a       n/a         r12_hand_off_views.rst
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================

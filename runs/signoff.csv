@@ -3,16 +3,16 @@ jerome_wfs,bench_frame_interval_cycles,262144
 jerome_wfs,bench_frames_start_ns,820265
 jerome_wfs,bench_raw_latency_cycles,2
 jerome_wfs,bench_record_latency_cycles,557
-jerome_wfs,cell_area_um2,2.39168e+06
+jerome_wfs,cell_area_um2,2.3708e+06
 jerome_wfs,core_area_um2,6.18417e+06
 jerome_wfs,die_area_um2,6.29555e+06
 jerome_wfs,excepted_endpoints,3116
 jerome_wfs,exceptions,20
-jerome_wfs,hold_slack_ns,0.073401
+jerome_wfs,hold_slack_ns,0.068139
 jerome_wfs,max_delays_ns,18
 jerome_wfs,period_ns,8
-jerome_wfs,power_mw,61.6291
-jerome_wfs,setup_slack_ns,0.385273
+jerome_wfs,power_mw,60.2749
+jerome_wfs,setup_slack_ns,0.444704
 jerome_wfs,synth_cells,100809
 jerome_wfs,timed_endpoints,82532
-jerome_wfs,wire_length_um,8.67377e+06
+jerome_wfs,wire_length_um,8.69483e+06
