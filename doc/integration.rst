@@ -72,7 +72,18 @@ south  Metal2    scan_in                           16    x 1.9 to 7.6 and 3142.0
                                                          to 3158.3
 ====== ========= ================================= ===== ========================
 
-Every input drives one buffer placed at its pin, so the chip's driver sees a pin of at most 0.01 pF (slope_ready 0.055 pF, scan_in[5] 0.14 pF). The sign-off constraints drive every input with sg13g2_buf_4 and load the outputs with 10 fF (raw_out, ring_out, scan_out) or 20 fF (rec, slope).
+Every input drives one buffer placed at its pin, so the chip's drivers see small pins. The pin capacitances at the slow corner, from the timing model:
+
+=============================================== ==============
+Inputs                                          Largest (pF)
+=============================================== ==============
+pix_*, raw_in_*, ring_in_*, rst_*, scan_en      0.0096
+rec_ready                                       0.0114
+test_mode                                       0.0219
+slope_ready (pin over the slope SRAM's halo)    0.0546
+scan_in (scan_in[5]; the other 15 below 0.03)   0.1386
+clk_core, clk_ring                              0.0413, 0.0189
+=============================================== ============== The sign-off constraints drive every input with sg13g2_buf_4 and load the outputs with 10 fF (raw_out, ring_out, scan_out) or 20 fF (rec, slope).
 
 Clocks
 ------

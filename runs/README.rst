@@ -47,5 +47,7 @@ Run  Commit            What                                            Stage rea
 37   9577b8b           input buffers at their pins, views checked      GDS, sign-off slack, electrical   +0.445 sign-off              0              +0.068     none      0           r12_hand_off_views.rst
 38   7c42970           CI script on a clean clone, empty HOME          CI, pass in 28 minutes            +0.698 flow                  0              +0.081     none      0           r12_hand_off_views.rst
 39   7c42970           rebuild and whole sign-off, recorded            sign-off, PASS                    +0.445 sign-off              0              +0.068     none      0           r12_hand_off_views.rst
+40   7c42970           make signoff --release, clean clone of 1b5ad6c  sign-off, PASS in 37 minutes      +0.445 sign-off              0              +0.068     none      0           r12_hand_off_views.rst
+41   7c42970           CI script on a clean clone of 1b5ad6c           CI, pass in 32 minutes            +0.698 flow                  0              +0.081     none      0           r12_hand_off_views.rst
 42   7c42970           stricter antenna deck on run 39's GDS           probe, no marker                  n/a                          n/a            n/a        n/a       n/a         r12_hand_off_views.rst
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================

@@ -126,3 +126,22 @@ Run 42 ran the stricter antenna deck of earlier probes (runs 18, 24 and 35) on r
 
 Run 38 ran continuous integration's script on a clean clone of commit 7c42970 with an empty HOME, beside run 36: it passed in 28 minutes, views and their test included.
 
+Release run
+-----------
+
+Run 40 started ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 1b5ad6c, which holds run 39's figures in runs/signoff.csv, with an empty build folder, at 15:43 of the session that began at 12:58. It rebuilt the same final DEF as runs 37 and 39 and ended after 37 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 363 s
+    PASS  lvs          10 of 10 items passed, 1478 s
+    PASS  drc          3 of 3 items passed, 1606 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS jerome_wfs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release bars leave the kit's extra DRC rules out at this size, which is why the run took half of run 39's time. Those rules ran in run 39 on the same layout and passed (4,254 s). Every recorded figure came out as recorded: setup slack 0.4447 ns, hold slack 0.068139 ns, power 60.275 mW, cell area 2.3708e+06 um2, wire length 8.6948e+06 um. The own scripts, ``make views`` and ``make test-view-checks`` passed after it, and the views' check gave the same report as in run 39.
+
+Run 41 ran continuous integration's script on a clean clone of commit 1b5ad6c with an empty HOME, beside run 40: it passed in 32 minutes with the same final DEF.
+
+Not checked here: the models in shift mode (none is written), a capture mode with test_mode high and scan_en low (not among the modes), and the chip's own clock tree against the latencies that doc/integration.rst gives.
+
