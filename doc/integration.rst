@@ -35,7 +35,7 @@ fast       sg13g2_stdcell_fast_1p32V_m40C         RM_IHPSG13_1P_512x64_c2_bm_bis
                                                   fast_1p32V_m55C
 ========== ====================================== ======================================== ==========
 
-The parasitics are extracted as sign-off extracts them (the kit's pattern rules and the technology LEF's cut resistances), and are equal to sign-off's on every net. The hand-off constraints read on the flat layout give every port the slack that the committed constraints give, within 1 ps, in both modes and at both corners.
+The parasitics are extracted as sign-off extracts them (the kit's pattern rules and the technology LEF's cut resistances). On the release layout every net's capacitance is within 0.001 fF of sign-off's files at both corners (run 40, compared by hand). The hand-off constraints read on the flat layout give every port the slack that the committed constraints give, within 1 ps, in both modes and at both corners.
 
 The timing models hold the block's derates (0.95 early, 1.05 late) in their setup and hold checks but not in their delay arcs, so the chip's derates should apply to the block's delay arcs as to its own cells. A model placed in a chip netlist and timed with the hand-off constraints agrees with the flat layout within 12.1 ps on the compared arcs (pixel, raw-frame, record, rec_ready and ring ports, setup and hold) at both corners. The one port further than 20 ps is slope_ready, whose hold the slow model gives 41 ps lower than the layout has. The models are written from the func mode constraints, and three groups of ports are timed by them only approximately:
 
