@@ -50,4 +50,5 @@ Run  Commit            What                                            Stage rea
 40   7c42970           make signoff --release, clean clone of 1b5ad6c  sign-off, PASS in 37 minutes      +0.445 sign-off              0              +0.068     none      0           r12_hand_off_views.rst
 41   7c42970           CI script on a clean clone of 1b5ad6c           CI, pass in 32 minutes            +0.698 flow                  0              +0.081     none      0           r12_hand_off_views.rst
 42   7c42970           stricter antenna deck on run 39's GDS           probe, no marker                  n/a                          n/a            n/a        n/a       n/a         r12_hand_off_views.rst
+43   7c42970           CI script on a clean clone of 18e3bf1           CI, pass in 34 minutes            +0.698 flow                  0              +0.081     none      0           r12_hand_off_views.rst
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================

@@ -1,4 +1,4 @@
-Runs 36 to 42: hand-off views at both corners, input buffers at the pins, release 1.0
+Runs 36 to 43: hand-off views at both corners, input buffers at the pins, release 1.0
 ====================================================================================
 
 Reproduction of run 32
@@ -143,7 +143,7 @@ The release bars leave the kit's extra DRC rules out at this size, which is why 
 
 On run 40's layout the views' parasitics were compared by hand with sign-off's files: all 126,100 nets at both corners, the largest difference 0.001 fF.
 
-Run 41 ran continuous integration's script on a clean clone of commit 1b5ad6c with an empty HOME, beside run 40: it passed in 32 minutes with the same final DEF.
+Run 41 ran continuous integration's script on a clean clone of commit 1b5ad6c with an empty HOME, beside run 40: it passed in 32 minutes with the same final DEF. Run 43 ran it alone on a clean clone of commit 18e3bf1, which records run 40: it passed in 34 minutes.
 
 Not checked here: the models in shift mode (none is written), a capture mode with test_mode high and scan_en low (not among the modes), and the chip's own clock tree against the latencies that doc/integration.rst gives.
 
