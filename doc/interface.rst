@@ -139,6 +139,9 @@ reconstruction                              if that slot comes before the sequen
 host read of a slope word while the slope   returns the word in the bank at the read's slot: the old frame's
 unit writes                                 before the window's write, the new one's after
 host read of a counter and its event        the order is free; no event is lost
-core reset during an access                 ERROR response
-ring reset during an access                 no response; an access already passed to the core is still made
+core reset during an access                 ERROR response, unless the access had ended and the ring half took its
+                                            response before it saw the reset: then the access's own response.
+                                            An access that ended with ERROR is always answered with ERROR
+ring reset during an access                 no response; a request that the core half has taken is still made,
+                                            exactly as it was sent (specification, Accesses across a reset)
 =========================================== ===================================================================

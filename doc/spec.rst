@@ -175,7 +175,7 @@ clk_core  8.0 ns (func), 20 ns (shift) everything but the ring node
 clk_ring  40 ns (func), 20 ns (shift)  ring node and the ring half of the bridge
 ========= ============================ ===========================================
 
-The clocks are asynchronous. The ring bridge is the only crossing: the ring half holds an access in registers and toggles a request flag, the core half passes the flag through four flops (two synchronizing, two delaying) and, on its change, reads the held registers; the core half answers the same way with an acknowledge toggle. The modes are ``func`` (test_mode and scan_en low) and ``shift`` (both high). Wide registers take their enables through clock gates (sg13g2_slgcp_1, test enable on scan_en).
+The clocks are asynchronous. The ring bridge is the only crossing: the ring half holds an access in registers and toggles a request flag, the core half passes the flag through four flops (two synchronizing, two delaying) and, on its change, reads the held registers; the core half answers the same way with an acknowledge toggle. The bridge works for any clk_ring period of at least one clk_core period (8 ns), as derived under Resets. Timing is signed off with clk_ring at 40 ns only. The modes are ``func`` (test_mode and scan_en low) and ``shift`` (both high). Wide registers take their enables through clock gates (sg13g2_slgcp_1, test enable on scan_en).
 
 Resets
 ------
@@ -195,6 +195,18 @@ rst_core_n and rst_ring_n are asynchronous, active low, and released through a t
    * - rst_ring_n alone
      - The ring node and the ring half of the bridge, and the core half's request tracking. An access already passed to the core is still made, but its response is discarded.
      - Every core register, the frame in flight, records and streams.
+
+Accesses across a reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring half passes a request on the clk_ring edge after the one that samples the request's last word (the passing edge), by toggling the request flag. The core half first samples the flag on the first clk_core edge after the passing edge, or on the next one if that sample is metastable, and takes the request four clk_core edges after its first sample. The held write flag, address and data are read then, and the access starts. The answer crosses the same way: the acknowledge toggles on the clk_core edge on which the access ends, and the ring half takes the response four clk_ring edges after its first sample of the toggle.
+
+The held request loads only on the passing edge, and the held response only on the edge on which an access ends. Neither is touched by a reset, so a request or a response that has crossed just before a reset is read intact. With every sample taken cleanly, as in simulation, the outcomes are:
+
+- A ring reset that begins after the third clk_core edge following the passing edge lets the request be taken and made as it was sent. One that begins earlier stops it. Either synchronizer can sample one edge late, so in silicon a reset that begins after the second and up to the fourth such edge can go either way. The response to a request that was taken is discarded.
+- A core reset that begins after the access has ended lets the ring half answer with the access's own result (WRITE_ACK, READ_DATA with the word read, or ERROR) if the acknowledge reaches the ring half ahead of the reset, so that the ring half has taken the response before it sees the reset. Otherwise, and for every access that has not ended when the reset begins, the answer is ERROR. An access that ended with ERROR is therefore always answered with ERROR.
+
+The core half reads the held request at most six clk_core periods after the passing edge: one to its first sample, one more for a metastable sample, and four to the take. After a ring reset the ring half passes a new request no sooner than the reset's minimum length (at least three clk_core periods) plus five clk_ring periods (one to release its synchronizer and four to take a three-word request and pass it). The held request therefore stays until it is read while 3 Tcore + 5 Tring >= 6 Tcore, that is for any clk_ring period of at least 0.6 clk_core periods. The specification sets the bound at one clk_core period. The held response needs no bound, because it loads again only when another access ends, and the ring half has taken the response or aborted before it passes another request.
 
 While its logic is in reset no port accepts a transfer: beats and raw words are ignored, rec_valid, slope_valid and raw_out_valid are low, and during a ring reset ring_in is ignored and ring_out_valid is low. The first beat, word or packet in the first cycle after a reset ends is accepted normally. After a core reset the row-0 threshold set is reloaded from the table within 40 cycles; a frame that starts earlier uses the thresholds of the reload as far as it got, so the host should wait 40 cycles after a core reset before the first pix_sof.
 
@@ -225,7 +237,7 @@ Clock gating
 
 A register group that loads on an enable and holds for most cycles is clocked through its own clock gate (jw_clock_gate, an sg13g2_slgcp_1 cell). The gate's enable is the group's load condition, so the group loads in exactly the cycles in which a plain enable would load it. Where a group loads under several conditions with different data, the gate takes the OR of the conditions and the data select stays. The test enable of every gate is scan_en, so in shift mode every gate passes its clock and every flop shifts. Gates in the ring node and in the ring half of the bridge take clk_ring.
 
-A gate in front of registers with a reset also opens while that reset is asserted, so that they take their reset values on clock edges too. A reset that is low from time zero has no falling edge in a two-state simulator. The bridge's held request (held_write, held_addr, held_wdata) also loads on every clk_ring edge during a ring reset, and its held response (resp_error, resp_rdata) on every clk_core edge during a core reset. Those resets clear the write flag and the error bit that the copies follow, and the other half of the bridge can still read a copy in the few cycles before it sees the reset.
+A gate in front of registers with a reset also opens while that reset is asserted, so that they take their reset values on clock edges too. A reset that is low from time zero has no falling edge in a two-state simulator. The bridge's held request (held_write, held_addr, held_wdata) and held response (resp_error, resp_rdata) have no reset, and their gates open only on the passing edge and on the edge on which an access ends. Version 1.0 also opened them during the reset of their own domain, which cleared the write flag and the error bit while the other half could still read them.
 
 Registers that load in every cycle (pipeline stages, the grid sample in frame control, the grid check in the configuration registers, the slope unit's x quotient and reference) have no enable and no gate. The flops of jw_sync and jw_reset_sync, the bridge's toggles and their delay flops are never gated. In the frame control, slope unit, ring node, ring bridge and configuration registers these groups stay on a plain enable:
 
