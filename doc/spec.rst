@@ -193,20 +193,20 @@ rst_core_n and rst_ring_n are asynchronous, active low, and released through a t
      - Every core register: the configuration registers (to their reset values), counters, frame and band state, accumulators, pipelines, reconstruction, record and stream, and the core half of the bridge. An access in flight is answered with ERROR.
      - SRAM contents. The ring node, which passes packets through and answers packets to this node with ERROR until the core is out of reset.
    * - rst_ring_n alone
-     - The ring node and the ring half of the bridge, and the core half's request tracking. An access already passed to the core is still made, but its response is discarded.
+     - The ring node and the ring half of the bridge, and the core half's request tracking. A request that the core half has already taken is still made, but its response is discarded.
      - Every core register, the frame in flight, records and streams.
 
 Accesses across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The ring half passes a request on the clk_ring edge after the one that samples the request's last word (the passing edge), by toggling the request flag. The core half first samples the flag on the first clk_core edge after the passing edge, or on the next one if that sample is metastable, and takes the request four clk_core edges after its first sample. The held write flag, address and data are read then, and the access starts. The answer crosses the same way: the acknowledge toggles on the clk_core edge on which the access ends, and the ring half takes the response four clk_ring edges after its first sample of the toggle.
+The ring node registers ring_in and then its start flag, so the ring half passes a request on the second clk_ring edge after the one that samples the request's last word at ring_in (the passing edge), by toggling the request flag. The core half first samples the flag on the first clk_core edge after the passing edge, or on the next one if that sample is metastable, and takes the request four clk_core edges after its first sample. The held write flag, address and data are read then, and the access starts. The answer crosses the same way: the acknowledge toggles on the clk_core edge on which the access ends, and the ring half takes the response four clk_ring edges after its first sample of the toggle.
 
 The held request loads only on the passing edge, and the held response only on the edge on which an access ends. Neither is touched by a reset, so a request or a response that has crossed just before a reset is read intact. With every sample taken cleanly, as in simulation, the outcomes are:
 
 - A ring reset that begins after the third clk_core edge following the passing edge lets the request be taken and made as it was sent. One that begins earlier stops it. Either synchronizer can sample one edge late, so in silicon a reset that begins after the second and up to the fourth such edge can go either way. The response to a request that was taken is discarded.
 - A core reset that begins after the access has ended lets the ring half answer with the access's own result (WRITE_ACK, READ_DATA with the word read, or ERROR) if the acknowledge reaches the ring half ahead of the reset, so that the ring half has taken the response before it sees the reset. Otherwise, and for every access that has not ended when the reset begins, the answer is ERROR. An access that ended with ERROR is therefore always answered with ERROR.
 
-The core half reads the held request at most six clk_core periods after the passing edge: one to its first sample, one more for a metastable sample, and four to the take. After a ring reset the ring half passes a new request no sooner than the reset's minimum length (at least three clk_core periods) plus five clk_ring periods (one to release its synchronizer and four to take a three-word request and pass it). The held request therefore stays until it is read while 3 Tcore + 5 Tring >= 6 Tcore, that is for any clk_ring period of at least 0.6 clk_core periods. The specification sets the bound at one clk_core period. The held response needs no bound, because it loads again only when another access ends, and the ring half has taken the response or aborted before it passes another request.
+The core half reads the held request at most six clk_core periods after the passing edge: one to its first sample, one more for a metastable sample, and four to the take. After a ring reset the ring half passes a new request no sooner than the reset's minimum length (at least three clk_core periods) plus six clk_ring periods (one to release its synchronizer and five to take a three-word request and pass it). The held request therefore stays until it is read while 3 Tcore + 6 Tring >= 6 Tcore, that is for any clk_ring period of at least half a clk_core period. The specification sets the bound at one clk_core period. The held response needs no bound, because it loads again only when another access ends, and the ring half has taken the response or aborted before it passes another request.
 
 While its logic is in reset no port accepts a transfer: beats and raw words are ignored, rec_valid, slope_valid and raw_out_valid are low, and during a ring reset ring_in is ignored and ring_out_valid is low. The first beat, word or packet in the first cycle after a reset ends is accepted normally. After a core reset the row-0 threshold set is reloaded from the table within 40 cycles; a frame that starts earlier uses the thresholds of the reload as far as it got, so the host should wait 40 cycles after a core reset before the first pix_sof.
 
