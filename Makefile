@@ -107,6 +107,69 @@ eco: $(FLOW)/final.def flow/eco.tcl
 
 gds: $(FLOW)/jerome_wfs.gds
 
+# release 1.1, an ECO on the 1.0 layout: the patched RTL and bench in a copy, its synthesis, the
+# cones it changes found in the routed netlist, and the layout with those pins reconnected
+ECO := build/eco1
+ECO_SRC := $(ECO)/src
+ECO_SYNTH := $(ECO)/synth
+ECO_FLOW := $(ECO)/flow
+ECO_STAMPS := $(ECO)/stamps
+ECO_PATCH := eco/eco1.patch
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_LIBS = $(addprefix --liberty ,$(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PLATFORM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib)
+
+.PHONY: eco1-src eco1-synth eco1 eco1-gds eco-cones-test
+
+eco1-src: $(ECO_SRC)/applied
+eco1-synth: $(ECO_SYNTH)/jerome_wfs.v
+eco1: $(ECO_FLOW)/final.def
+eco1-gds: $(ECO_FLOW)/jerome_wfs.gds
+
+$(ECO_STAMPS)/src.sha: $(ECO_PATCH) $(RTL) $(wildcard tb/*) FORCE
+	$(stamp)
+$(ECO_SRC)/applied: $(ECO_STAMPS)/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO)/patch.log
+	cd $(ECO_SRC) && sha256sum rtl/* > rtl.sha && sha256sum tb/* > applied
+
+$(ECO_SRC)/rtl.sha: $(ECO_SRC)/applied
+
+$(ECO_STAMPS)/synth.sha: tools/synth.tcl constraints/jerome_wfs_func.sdc $(ECO_SRC)/rtl.sha FORCE
+	$(stamp)
+$(ECO_SYNTH)/jerome_wfs.v: $(ECO_STAMPS)/synth.sha
+	@mkdir -p $(ECO_SYNTH)
+	$(call synthesize,$(ECO_SYNTH),constraints/jerome_wfs_func.sdc,$(ECO_RTL))
+
+$(ECO_STAMPS)/cones.sha: scripts/eco_cones.py $(ECO_SYNTH)/jerome_wfs.v $(FLOW)/final.def FORCE
+	$(stamp)
+$(ECO)/changes.txt: $(ECO_STAMPS)/cones.sha
+	python3 scripts/eco_cones.py --new $(ECO_SYNTH)/jerome_wfs.v --routed $(FLOW)/final.v --def $(FLOW)/final.def \
+	    $(ECO_LIBS) --inserted-port scan_out --out $@ --report $(ECO)/cones.txt
+
+$(ECO_STAMPS)/route.sha: flow/eco_route.tcl $(SETTINGS) $(ECO)/changes.txt $(FLOW)/final.odb FORCE
+	$(stamp)
+$(ECO_FLOW)/final.def: $(ECO_STAMPS)/route.sha
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	ECO_START=$(FLOW)/final.odb ECO_CHANGES=$(ECO)/changes.txt \
+	    $(call layout_stage_in,$(ECO_FLOW),flow/eco_route.tcl,$(ECO_FLOW)/logs/eco_route.log)
+
+$(ECO_FLOW)/jerome_wfs.gds: $(ECO_FLOW)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def=$(ECO_FLOW)/final.def -rd out=$@ > $(ECO_FLOW)/logs/gds.log 2>&1
+
+# the comparison must find no changed cone between the 1.0 netlists and fail
+eco-cones-test: $(FLOW)/final.def
+	@mkdir -p $(ECO)/checks
+	@if python3 scripts/eco_cones.py --new $(SYNTH)/jerome_wfs.v --routed $(FLOW)/final.v --def $(FLOW)/final.def \
+	        $(ECO_LIBS) --inserted-port scan_out --out $(ECO)/checks/changes.txt --report $(ECO)/checks/cones.txt \
+	        > $(ECO)/checks/cones.log 2>&1; then \
+	    echo "eco-cones-test: FAIL, a change was found between the 1.0 netlists"; exit 1; \
+	elif grep -q 'no changed cone found' $(ECO)/checks/cones.log; then \
+	    echo "eco-cones-test: pass, no changed cone between the 1.0 netlists"; \
+	else echo "eco-cones-test: FAIL, see $(ECO)/checks/cones.log"; exit 1; fi
+
 # clock arrival at every register and SRAM clock pin of the finished layout, by unit, clock gate
 # and depth of the tree; the flow's extraction unless other parasitics are named
 CLOCK_SPEF_SLOW ?= $(FLOW)/final.spef
@@ -166,65 +229,68 @@ test-route-checks: $(FLOW)/final.def
 
 # hand-off views, each timing view from a session with only its own corner loaded: parasitics by
 # sign-off's extraction, timing models, the modes' constraints with the budgets as numbers, and the
-# abstract; then the check of all of them against the finished layout
-VIEWS := $(FLOW)/views
-VIEW_WORK := $(VIEWS)/check
+# abstract; then the check of all of them against the finished layout. They are written from the
+# layout that ships, the ECO's since release 1.1.
+VIEW_FLOW ?= $(ECO_FLOW)
+VIEW_LOGS = $(VIEW_FLOW)/logs
+VIEWS = $(VIEW_FLOW)/views
+VIEW_WORK = $(VIEWS)/check
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
-VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jerome_wfs_$(mode)_$(corner).sdc))
-VIEW_PORTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/ports_$(mode)_$(corner)_source.txt $(VIEW_WORK)/ports_$(mode)_$(corner)_handoff.txt)) \
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jerome_wfs_$(mode)_$(corner).sdc))
+VIEW_PORTS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/ports_$(mode)_$(corner)_source.txt $(VIEW_WORK)/ports_$(mode)_$(corner)_handoff.txt)) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/ports_func_$(corner)_model.txt)
 view_mode = $(word 1,$(subst _, ,$*))
 view_corner = $(word 2,$(subst _, ,$*))
 
-VIEW_FILES := $(VIEWS)/jerome_wfs.gds $(VIEWS)/jerome_wfs.lef $(VIEWS)/jerome_wfs.v $(VIEW_SDCS) \
+VIEW_FILES = $(VIEWS)/jerome_wfs.gds $(VIEWS)/jerome_wfs.lef $(VIEWS)/jerome_wfs.v $(VIEW_SDCS) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jerome_wfs_$(corner).lib $(VIEWS)/jerome_wfs_$(corner).spef)
 
 views: $(VIEW_WORK)/views_check.txt $(VIEW_FILES)
 
-$(VIEWS)/jerome_wfs.v: $(FLOW)/final.def
+$(VIEWS)/jerome_wfs.v: $(VIEW_FLOW)/final.def
 	@mkdir -p $(VIEWS)
-	cp $(FLOW)/final.v $@
+	cp $(VIEW_FLOW)/final.v $@
 
-$(VIEWS)/jerome_wfs.gds: $(FLOW)/jerome_wfs.gds
+$(VIEWS)/jerome_wfs.gds: $(VIEW_FLOW)/jerome_wfs.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/jerome_wfs_%.spef: $(FLOW)/final.def flow/extract.tcl flow/settings.tcl
-	@mkdir -p $(VIEWS) $(LOGS)
-	FLOW_DIR=$(FLOW) VIEW_CORNER=$* VIEW_DIR=$(VIEWS) openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $(LOGS)/views_extract_$*.log 2>&1
+$(VIEWS)/jerome_wfs_%.spef: $(VIEW_FLOW)/final.def flow/extract.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	FLOW_DIR=$(VIEW_FLOW) VIEW_CORNER=$* VIEW_DIR=$(VIEWS) openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $(VIEW_LOGS)/views_extract_$*.log 2>&1
 
 $(VIEWS)/jerome_wfs_%.lib: $(VIEWS)/jerome_wfs_%.spef flow/views.tcl $(SETTINGS) constraints/jerome_wfs_func.sdc
 	@mkdir -p $(VIEW_WORK)
-	VIEW_STEP=model VIEW_CORNER=$* VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) $(call layout_stage,flow/views.tcl,$(LOGS)/views_model_$*.log)
+	VIEW_STEP=model VIEW_CORNER=$* VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) $(call layout_stage_in,$(VIEW_FLOW),flow/views.tcl,$(VIEW_LOGS)/views_model_$*.log)
 
-$(VIEWS)/jerome_wfs.lef: $(FLOW)/final.def flow/views.tcl
+$(VIEWS)/jerome_wfs.lef: $(VIEW_FLOW)/final.def flow/views.tcl
 	@mkdir -p $(VIEWS)
-	VIEW_STEP=lef VIEW_CORNER=slow VIEW_DIR=$(VIEWS) $(call layout_stage,flow/views.tcl,$(LOGS)/views_lef.log)
+	VIEW_STEP=lef VIEW_CORNER=slow VIEW_DIR=$(VIEWS) $(call layout_stage_in,$(VIEW_FLOW),flow/views.tcl,$(VIEW_LOGS)/views_lef.log)
 
 $(VIEW_SDCS): $(VIEWS)/jerome_wfs_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jerome_wfs_$(corner).spef) flow/views.tcl $(SDC)
-	VIEW_STEP=sdc VIEW_MODE=$(view_mode) VIEW_CORNER=$(view_corner) VIEW_DIR=$(VIEWS) $(call layout_stage,flow/views.tcl,$(LOGS)/views_sdc_$*.log)
+	VIEW_STEP=sdc VIEW_MODE=$(view_mode) VIEW_CORNER=$(view_corner) VIEW_DIR=$(VIEWS) $(call layout_stage_in,$(VIEW_FLOW),flow/views.tcl,$(VIEW_LOGS)/views_sdc_$*.log)
 
 $(VIEW_WORK)/ports_%_source.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jerome_wfs_$(corner).spef) flow/port_timing.tcl $(SDC)
 	@mkdir -p $(VIEW_WORK)
-	FLOW_DIR=$(FLOW) VIEW_CORNER=$(view_corner) VIEW_DIR=$(VIEWS) VIEW_SDC=constraints/jerome_wfs_$(view_mode).sdc VIEW_OUT=$@ \
-		openroad -no_init -no_splash -threads 2 -exit flow/port_timing.tcl > $(LOGS)/views_ports_$*_source.log 2>&1
+	FLOW_DIR=$(VIEW_FLOW) VIEW_CORNER=$(view_corner) VIEW_DIR=$(VIEWS) VIEW_SDC=constraints/jerome_wfs_$(view_mode).sdc VIEW_OUT=$@ \
+		openroad -no_init -no_splash -threads 2 -exit flow/port_timing.tcl > $(VIEW_LOGS)/views_ports_$*_source.log 2>&1
 
 $(VIEW_WORK)/ports_%_handoff.txt: $(VIEWS)/jerome_wfs_%.sdc flow/port_timing.tcl
 	@mkdir -p $(VIEW_WORK)
-	FLOW_DIR=$(FLOW) VIEW_CORNER=$(view_corner) VIEW_DIR=$(VIEWS) VIEW_SDC=$< VIEW_OUT=$@ \
-		openroad -no_init -no_splash -threads 2 -exit flow/port_timing.tcl > $(LOGS)/views_ports_$*_handoff.log 2>&1
+	FLOW_DIR=$(VIEW_FLOW) VIEW_CORNER=$(view_corner) VIEW_DIR=$(VIEWS) VIEW_SDC=$< VIEW_OUT=$@ \
+		openroad -no_init -no_splash -threads 2 -exit flow/port_timing.tcl > $(VIEW_LOGS)/views_ports_$*_handoff.log 2>&1
 
 $(VIEW_WORK)/ports_func_%_model.txt: $(VIEWS)/jerome_wfs_%.lib $(VIEWS)/jerome_wfs_func_%.sdc flow/model_timing.tcl
-	FLOW_DIR=$(FLOW) VIEW_CORNER=$* VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW_OUT=$@ \
-		sta -no_init -no_splash -exit flow/model_timing.tcl > $(LOGS)/views_ports_func_$*_model.log 2>&1
+	FLOW_DIR=$(VIEW_FLOW) VIEW_CORNER=$* VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW_OUT=$@ \
+		sta -no_init -no_splash -exit flow/model_timing.tcl > $(VIEW_LOGS)/views_ports_func_$*_model.log 2>&1
 
 $(VIEW_WORK)/views_check.txt: $(VIEW_PORTS) $(VIEWS)/jerome_wfs.lef scripts/check_views.py
-	python3 scripts/check_views.py --work $(VIEW_WORK) --lef $(VIEWS)/jerome_wfs.lef --def $(FLOW)/final.def --report $@.new
+	python3 scripts/check_views.py --work $(VIEW_WORK) --lef $(VIEWS)/jerome_wfs.lef --def $(VIEW_FLOW)/final.def --report $@.new
 	mv $@.new $@
 
 test-view-checks: $(VIEW_WORK)/views_check.txt
-	sh scripts/check_views_test.sh $(VIEW_WORK) $(VIEWS)/jerome_wfs.lef $(FLOW)/final.def $(FLOW)/checks/views
+	sh scripts/check_views_test.sh $(VIEW_WORK) $(VIEWS)/jerome_wfs.lef $(VIEW_FLOW)/final.def $(VIEW_FLOW)/checks/views
 
 clean-flow:
 	rm -rf $(FLOW) $(SYNTH)
@@ -235,38 +301,76 @@ include tb/bench.mk
 
 # sign-off
 SIGNOFF_CONFIG := signoff/jerome_wfs.toml
+ECO_CONFIG := signoff/jerome_wfs_eco1.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-layout signoff
+.PHONY: ci ci-function ci-layout ci-flow-checks ci-eco-checks eco1-checks eco1-check-tests eco1-bench eco1-bench-row0 signoff
 
-ci-function:
+# the 1.0 bench on the 1.0 RTL; coverage and mutants on the patched RTL, which ships
+ci-function: eco1-src
 	signoff lock
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/function
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/eco1_function
 
-ci-layout: gds
-	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,slack,constrained,sdc,exceptions -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/layout
+# constraints are judged by the early run on the placed layout, which the ECO leaves as it is
+ci-layout: eco1-gds
+	signoff run $(ECO_CONFIG) --only placement,macros,grid,slack -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco1_layout
 
-# what continuous integration runs, from a clean checkout
-ci: model-test ci-function placed early check-floorplan test-checks
-	$(MAKE) bench-row0 bench-row0-test
+# own checks of the 1.0 layout that CI builds
+ci-flow-checks: placed early check-floorplan test-checks final
 	$(MAKE) check-fanout
-	$(MAKE) check-route check-top-metal test-route-checks
-	$(MAKE) ci-layout
-	$(MAKE) check-fanout FANOUT_NETLIST=$(FLOW)/final.v
-	$(MAKE) equiv scan-shift reset-x
-	$(MAKE) equiv-test scan-shift-test reset-x-test
-	$(MAKE) -j3 views test-view-checks
+	$(MAKE) check-route test-route-checks
+	$(MAKE) eco-cones-test
 
-# the whole sign-off on a layout rebuilt from this checkout, then the own scripts and the hand-off
-# views; every step runs, and the target fails if any of them failed
+# the patched bench's row-0 set check runs in the patched copy, whose cases are the project's
+eco1-bench-row0: eco1-src
+	ln -sfn $(CURDIR)/tests $(ECO_SRC)/tests
+	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk bench-row0 BENCH_RTL="$(RTL)" BENCH_BUILD=build/tb
+	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk bench-row0-test BENCH_RTL="$(RTL)" BENCH_BUILD=build/tb
+
+eco1-bench: eco1-src
+	ln -sfn $(CURDIR)/tests $(ECO_SRC)/tests
+	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk bench BENCH_RTL="$(RTL)" BENCH_BUILD=build/tb
+
+# own checks of the layout that ships, the ECO's
+ECO_EQUIV = EQUIV_NETLIST=$(ECO_FLOW)/final.v EQUIV_DIR=$(ECO_FLOW)/equiv EQUIV_LOG=$(ECO_FLOW)/logs/equiv.log \
+	EQUIV_HINTS=$(ECO_SYNTH)/stages RTL="$(ECO_RTL)"
+ECO_GATESIM = GATESIM_NETLIST=$(ECO_FLOW)/final.v GATESIM_BUILD=$(ECO_FLOW)/gatesim
+
+eco1-checks: eco1-gds
+	@status=0; \
+	python3 scripts/check_route.py $(ECO_FLOW) || status=1; \
+	$(PYTHON_EXE) scripts/check_top_metal.py $(ECO_FLOW)/jerome_wfs.gds || status=1; \
+	$(MAKE) check-fanout FANOUT_NETLIST=$(ECO_FLOW)/final.v || status=1; \
+	$(MAKE) equiv $(ECO_EQUIV) || status=1; \
+	$(MAKE) scan-shift $(ECO_GATESIM) || status=1; \
+	$(MAKE) reset-x $(ECO_GATESIM) || status=1; \
+	exit $$status
+
+eco1-check-tests: eco1-gds
+	$(MAKE) equiv-test $(ECO_EQUIV)
+	$(MAKE) scan-shift-test $(ECO_GATESIM)
+	$(MAKE) reset-x-test $(ECO_GATESIM)
+
+# what continuous integration runs, from a clean checkout: the function checks beside the layout,
+# then the ECO, its layout checks beside its own checks
+ci:
+	$(MAKE) model-test
+	$(MAKE) -j2 ci-function final
+	$(MAKE) -j3 ci-flow-checks eco1-gds eco1-bench-row0
+	$(MAKE) -j3 ci-layout eco1-checks eco1-check-tests
+
+# the whole sign-off on layouts rebuilt from this checkout, 1.0 and then the ECO that ships, then the
+# own scripts on the ECO and its hand-off views; every step runs, and the target fails if any of them
+# failed
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := bench-row0 check-route check-top-metal equiv scan-shift reset-x
 
-signoff: gds
+signoff: gds eco1-gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-fanout FANOUT_NETLIST=$(FLOW)/final.v || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "$$check failed"; status=1; }; done; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco1 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) eco1-bench-row0 || status=1; \
 	$(MAKE) -j3 views test-view-checks || status=1; \
 	exit $$status
