@@ -305,7 +305,7 @@ ECO_CONFIG := signoff/jerome_wfs_eco1.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-layout ci-flow-checks ci-eco-checks eco1-checks eco1-check-tests eco1-bench eco1-bench-row0 signoff
+.PHONY: ci ci-function ci-layout ci-flow-checks eco1-verify eco1-checks eco1-check-tests eco1-bench eco1-bench-row0 signoff
 
 # the 1.0 bench on the 1.0 RTL; coverage and mutants on the patched RTL, which ships
 ci-function: eco1-src
@@ -353,13 +353,18 @@ eco1-check-tests: eco1-gds
 	$(MAKE) scan-shift-test $(ECO_GATESIM)
 	$(MAKE) reset-x-test $(ECO_GATESIM)
 
+# the checks share their folders with their tests, so they run one after the other
+eco1-verify:
+	$(MAKE) eco1-checks
+	$(MAKE) eco1-check-tests
+
 # what continuous integration runs, from a clean checkout: the function checks beside the layout,
 # then the ECO, its layout checks beside its own checks
 ci:
 	$(MAKE) model-test
 	$(MAKE) -j2 ci-function final
 	$(MAKE) -j3 ci-flow-checks eco1-gds eco1-bench-row0
-	$(MAKE) -j3 ci-layout eco1-checks eco1-check-tests
+	$(MAKE) -j2 ci-layout eco1-verify
 
 # the whole sign-off on layouts rebuilt from this checkout, 1.0 and then the ECO that ships, then the
 # own scripts on the ECO and its hand-off views; every step runs, and the target fails if any of them
