@@ -97,3 +97,9 @@ The plan was reviewed against the requirements before design work, and again in 
      - The SRAM pins get their 0.5 ns lead as latency that the tree builds, and the branches above the registers' own nets take the wide clock rule.
      - clock arrival report (make clock-report); clocks check at sign-off
      - passes: run 32 (skew 0.261 ns, hold +0.073 ns at the fast corner)
+   * - R15
+     - An access to a read-only word ends with ERROR, and a core reset begins before the ring half has taken the response. The held response loaded on every clk_core edge of the reset, took the cleared error bit, and the ring half answered WRITE_ACK. A ring reset that begins just before the core half takes a write, with clk_ring faster than about four core periods, cleared the held write flag the same way and made the write a read.
+     - high
+     - Release 1.1: the held request and the held response load only on the passing edge and on the edge on which an access ends, and keep their contents through either reset. The specification gives the outcomes across each reset and the fastest clk_ring, one clk_core period (Accesses across a reset). Made as an ECO on the 1.0 layout that reconnects two clock gate enables.
+     - bench runs resets (ERROR accesses, four ring phases) and fast_ring (clk_ring at 8 ns) of the ECO's patch; both fail on the 1.0 bridge (bench notes, Accesses across a reset)
+     - passes: patched bench; sign-off of jerome_wfs_eco1 (run 45)
