@@ -16,3 +16,20 @@ jerome_wfs,setup_slack_ns,0.444704
 jerome_wfs,synth_cells,100809
 jerome_wfs,timed_endpoints,82532
 jerome_wfs,wire_length_um,8.69483e+06
+jerome_wfs_eco1,bench_frame_interval_cycles,262144
+jerome_wfs_eco1,bench_frames_start_ns,820265
+jerome_wfs_eco1,bench_raw_latency_cycles,2
+jerome_wfs_eco1,bench_record_latency_cycles,557
+jerome_wfs_eco1,cell_area_um2,2.3708e+06
+jerome_wfs_eco1,core_area_um2,6.18417e+06
+jerome_wfs_eco1,die_area_um2,6.29555e+06
+jerome_wfs_eco1,excepted_endpoints,3116
+jerome_wfs_eco1,exceptions,20
+jerome_wfs_eco1,hold_slack_ns,0.068139
+jerome_wfs_eco1,max_delays_ns,18
+jerome_wfs_eco1,period_ns,8
+jerome_wfs_eco1,power_mw,60.2751
+jerome_wfs_eco1,setup_slack_ns,0.447518
+jerome_wfs_eco1,synth_cells,100912
+jerome_wfs_eco1,timed_endpoints,82534
+jerome_wfs_eco1,wire_length_um,8.6948e+06
