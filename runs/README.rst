@@ -51,4 +51,13 @@ Run  Commit            What                                            Stage rea
 41   7c42970           CI script on a clean clone of 1b5ad6c           CI, pass in 32 minutes            +0.698 flow                  0              +0.081     none      0           r12_hand_off_views.rst
 42   7c42970           stricter antenna deck on run 39's GDS           probe, no marker                  n/a                          n/a            n/a        n/a       n/a         r12_hand_off_views.rst
 43   7c42970           CI script on a clean clone of 18e3bf1           CI, pass in 34 minutes            +0.698 flow                  0              +0.081     none      0           r12_hand_off_views.rst
+44   7c42970           crosstalk of the two flagged reset-tree nets    probe, peaks 4.9% and 8.0% of     n/a                          n/a            n/a        n/a       n/a         r13_release_1_1.rst
+                       on the 1.0 layout                               the supply, no fix
+45   4289dbc           make signoff --record, 1.0 part                 27 checks pass, stopped in the    +0.445 sign-off              0              +0.068     none      n/a         r13_release_1_1.rst
+                                                                       extra DRC rules
+46   bd6b308           CI script on a clean clone of 08c772a, with     CI, pass in 12 minutes            +0.448 sign-off (ECO)        0              +0.068     none      0           r13_release_1_1.rst
+                       the ECO
+47   bd6b308           ECO sign-off, every check but DRC, recorded     sign-off, 29 checks pass          +0.448 sign-off              0              +0.068     none      n/a         r13_release_1_1.rst
+48   bd6b308           make signoff --release, clean clone of f8b3d1f  sign-off, PASS on both            +0.448 sign-off              0              +0.068     none      0           r13_release_1_1.rst
+                                                                       configurations
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================
