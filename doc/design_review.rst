@@ -102,4 +102,4 @@ The plan was reviewed against the requirements before design work, and again in 
      - high
      - Release 1.1: the held request and the held response load only on the passing edge and on the edge on which an access ends, and keep their contents through either reset. The specification gives the outcomes across each reset and the fastest clk_ring, one clk_core period (Accesses across a reset). Made as an ECO on the 1.0 layout that reconnects two clock gate enables.
      - bench runs resets (ERROR accesses, four ring phases) and fast_ring (clk_ring at 8 ns) of the ECO's patch; both fail on the 1.0 bridge (bench notes, Accesses across a reset)
-     - passes: patched bench; sign-off of jerome_wfs_eco1 (run 45)
+     - passes: patched bench; sign-off of jerome_wfs_eco1 (runs 47 and 48)

@@ -6,7 +6,7 @@ The block is delivered as one flat hard macro, ``jerome_wfs``, 3160.32 x 1992.06
 Release 1.1
 -----------
 
-Release 1.1 changes only the ring bridge's behaviour across a reset (specification, Accesses across a reset). It is a metal-only ECO on the 1.0 layout: two clock gate enables are moved to nets that already carried their new functions, four nets are routed again, and no cell is added, moved or removed. The pins, the outline, the clock trees and their latencies, the supply and the base layers are those of 1.0, and the figures of these notes stand for 1.1 as well (run 45, sign-off of the ECO). The hand-off views of 1.1 are written from the ECO's layout to build/eco1/flow/views. The host sees two changes at the ring port: an access that ended with ERROR is answered with ERROR across a core reset, and a write that the core half has taken across a ring reset is made as a write. The ring clock may be as fast as the core clock for the bridge, though timing is signed off with clk_ring at 40 ns only. The ID word still reads version 1, since it gives the version of the register map, which 1.1 keeps.
+Release 1.1 changes only the ring bridge's behaviour across a reset (specification, Accesses across a reset). It is a metal-only ECO on the 1.0 layout: two clock gate enables are moved to nets that already carried their new functions, four nets are routed again, and no cell is added, moved or removed. The pins, the outline, the clock trees and their latencies, the supply and the base layers are those of 1.0, and the figures of these notes stand for 1.1 as well (runs 47 and 48, sign-off of the ECO, and its views check). The hand-off views of 1.1 are written from the ECO's layout to build/eco1/flow/views. The host sees two changes at the ring port: an access that ended with ERROR is answered with ERROR across a core reset, and a write that the core half has taken across a ring reset is made as a write. The ring clock may be as fast as the core clock for the bridge, though timing is signed off with clk_ring at 40 ns only. The ID word still reads version 1, since it gives the version of the register map, which 1.1 keeps.
 
 Views
 -----
