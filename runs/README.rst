@@ -61,4 +61,5 @@ Run  Commit            What                                            Stage rea
 48   bd6b308           make signoff --release, clean clone of f8b3d1f  sign-off, PASS on both            +0.448 sign-off              0              +0.068     none      0           r13_release_1_1.rst
                                                                        configurations
 49   bd6b308           CI script on a clean clone of 1ac97a4           CI, pass in 13 minutes            +0.448 sign-off (ECO)        0              +0.068     none      0           r13_release_1_1.rst
+50   bd6b308           the kit's extra DRC rules on the ECO's GDS      DRC, pass in 92 minutes           n/a                          n/a            n/a        n/a       0           r13_release_1_1.rst
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================

@@ -69,7 +69,7 @@ Run 45 (``make signoff SIGNOFF_FLAGS=--record`` in the working tree of commit 42
     SIGNOFF PASS jerome_wfs: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS jerome_wfs_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
-Its DRC of the ECO's GDS ran 590 rules with no marker, LVS found no open, short or port fault, and the record check found all 19 recorded figures of each configuration as recorded. The kit's extra DRC rules were not run on the ECO's GDS, as the release bars leave them out at this size. A first start of the release run, from a clone in a folder with no locked files beside it, was stopped after 22 minutes, because its lock check had nothing to compare.
+Its DRC of the ECO's GDS ran 590 rules with no marker, LVS found no open, short or port fault, and the record check found all 19 recorded figures of each configuration as recorded. The release bars leave the kit's extra DRC rules out at this size, so run 50 ran sign-off's DRC alone on the ECO's GDS without them (``--only drc``). It passed in 92 minutes with no marker in any rule set, as run 39 had on the 1.0 GDS. A first start of the release run, from a clone in a folder with no locked files beside it, was stopped after 22 minutes, because its lock check had nothing to compare.
 
 CI's script ran on a clean clone of commit 08c772a (run 46) in 12 minutes, beside the sign-off of run 45, and on one of commit 1ac97a4, which records run 48, in 13 minutes (run 49), beside a DRC run. Run 43 took 34 minutes alone. The flow through detailed routing took three minutes of it. The hand-off views and their check moved to ``make signoff``, the layout checks in CI leave the constraint checks to the early run on the placed layout, since the ECO changes no constraint, port or register, and the function checks run beside the layout.
 
