@@ -1,5 +1,5 @@
-lassign $argv out_dir sdc
-set rtl_files [lrange $argv 2 end]
+lassign $argv out_dir sdc top modes
+set rtl_files [lrange $argv 4 end]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 set_thread_count 8
@@ -24,11 +24,11 @@ set_keep_registers
 # modules stay only so that every cell carries its owner's name, which the floorplan's regions use
 set_keep_hierarchy -all -across
 
-read_rtl -top jerome_wfs -parameter MODES=8 $rtl_files
+read_rtl -top $top -parameter MODES=$modes $rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out_dir/stages
-write_netlist -flat -paths $out_dir/jerome_wfs.v
+write_netlist -flat -paths $out_dir/$top.v
 
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt

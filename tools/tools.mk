@@ -4,7 +4,7 @@ POPPY ?= poppy
 EQCHECK ?= eqcheck
 TOOL_THREADS ?= 8
 
-# $(call synthesize,OUT_DIR,SDC,RTL_FILES)
+# $(call synthesize,OUT_DIR,SDC,TOP MODES RTL_FILES)
 synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(3) > $(1)/log.txt 2>&1
 
 # $(call layout_stage,SCRIPT,LOG); the stage reads and writes in $(FLOW)
