@@ -29,7 +29,7 @@ $(STAMPS)/synth.sha: tools/synth.tcl constraints/jerome_wfs_func.sdc $(RTL) FORC
 
 $(SYNTH)/jerome_wfs.v: $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH)
-	$(call synthesize,$(SYNTH),constraints/jerome_wfs_func.sdc,$(RTL))
+	$(call synthesize,$(SYNTH),constraints/jerome_wfs_func.sdc,jerome_wfs 8 $(RTL))
 
 # layout stages, each from the database of the one before
 floorplan: $(FLOW)/1_floorplan.odb
@@ -141,7 +141,7 @@ $(ECO_STAMPS)/synth.sha: tools/synth.tcl constraints/jerome_wfs_func.sdc $(ECO_S
 	$(stamp)
 $(ECO_SYNTH)/jerome_wfs.v: $(ECO_STAMPS)/synth.sha
 	@mkdir -p $(ECO_SYNTH)
-	$(call synthesize,$(ECO_SYNTH),constraints/jerome_wfs_func.sdc,$(ECO_RTL))
+	$(call synthesize,$(ECO_SYNTH),constraints/jerome_wfs_func.sdc,jerome_wfs 8 $(ECO_RTL))
 
 $(ECO_STAMPS)/cones.sha: scripts/eco_cones.py $(ECO_SYNTH)/jerome_wfs.v $(FLOW)/final.def FORCE
 	$(stamp)
@@ -158,6 +158,31 @@ $(ECO_FLOW)/final.def: $(ECO_STAMPS)/route.sha
 
 $(ECO_FLOW)/jerome_wfs.gds: $(ECO_FLOW)/final.def flow/gds.py
 	klayout -zz -r flow/gds.py -rd def=$(ECO_FLOW)/final.def -rd out=$@ > $(ECO_FLOW)/logs/gds.log 2>&1
+
+# release 1.2, the three-mode derivative: the 1.1 sources in a copy with the derivative's own patch
+M3 := build/m3
+M3_SRC := $(M3)/src
+M3_PATCH := derivative/jerome_wfs_m3.patch
+
+.PHONY: m3-src m3-bench
+
+m3-src: $(M3_SRC)/applied
+
+$(M3)/stamps/src.sha: $(ECO_PATCH) $(M3_PATCH) $(RTL) $(wildcard tb/*) FORCE
+	$(stamp)
+$(M3_SRC)/applied: $(M3)/stamps/src.sha
+	rm -rf $(M3_SRC)
+	mkdir -p $(M3_SRC)
+	cp -r rtl tb $(M3_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(M3_SRC) < $(ECO_PATCH) > $(M3)/patch.log
+	patch -p1 --no-backup-if-mismatch -d $(M3_SRC) < $(M3_PATCH) >> $(M3)/patch.log
+	cd $(M3_SRC) && sha256sum rtl/* > rtl.sha && sha256sum tb/* > applied
+
+$(M3_SRC)/rtl.sha: $(M3_SRC)/applied
+
+m3-bench: m3-src
+	ln -sfn $(CURDIR)/tests $(M3_SRC)/tests
+	$(MAKE) -C $(M3_SRC) -f tb/bench.mk bench BENCH_RTL="$(RTL)" BENCH_BUILD=build/tb
 
 # the comparison must find no changed cone between the 1.0 netlists and fail
 eco-cones-test: $(FLOW)/final.def
