@@ -82,9 +82,9 @@ def matrix_word(coeff_even, coeff_odd):
     return sum(model.to_unsigned(value, 16) << (16 * i) for i, value in enumerate(halves))
 
 
-def matrix_writes(rows, coeff_of):
+def matrix_writes(rows, coeff_of, modes):
     writes = []
-    for m in range(model.MODES):
+    for m in range(modes):
         for r in range(rows):
             for k in range(16):
                 word = matrix_word(coeff_of(m, r, 2 * k), coeff_of(m, r, 2 * k + 1))
@@ -129,7 +129,7 @@ def record_beats(grid, tail=256):
 # full grid under load: two complete frames back to back, thresholds
 # 120 + (r + c) mod 40, references within a quarter pixel of the window
 # centre and a dense matrix for all modes
-def workload():
+def workload(modes):
     rng = Sequence(0x1001)
     case = Case("workload")
     grid = Grid()
@@ -140,7 +140,7 @@ def workload():
                           32768 + rng.between(-256, 256), 1)
 
     case.setup += table_writes(32, entry)
-    case.setup += matrix_writes(32, random_matrix(rng))
+    case.setup += matrix_writes(32, random_matrix(rng), modes)
     case.items = [frame(0x1001, 1), frame(0x1002, 2)]
     return case
 
@@ -151,7 +151,7 @@ def workload():
 # write then gives one row (ny = 1) at y0 = 3, and another one column
 # (nx = 1, ny = 2) at the right edge, where the first frame's slopes are
 # stale in columns c >= nx. the row frame is cut once its stream is out.
-def grid_edges():
+def grid_edges(modes):
     rng = Sequence(0x2002)
     case = Case("grid_edges")
     first = Grid(44, 87, 97, 271, 21, 8)
@@ -166,7 +166,7 @@ def grid_edges():
     case.setup += grid_writes(first)
     case.setup += table_writes(first.ny, lambda r, c: TableEntry(
         rng.between(110, 200), rng.between(16384, 49152), rng.between(16384, 49152), 1))
-    case.setup += matrix_writes(first.ny, random_matrix(rng))
+    case.setup += matrix_writes(first.ny, random_matrix(rng), modes)
     case.items = [frame(0x2001, 4), frame(0x2002, 5, record_beats(row)),
                   frame(0x2003, 6, record_beats(column))]
     case.midframe = ([(0, address, data) for address, data in grid_writes(row)]
@@ -180,7 +180,7 @@ def grid_edges():
 # under the peak so that a single pixel is left. the second frame follows
 # back to back with a new tag, origin (40, 24) and size 31 x 2, and is cut
 # once its stream is out.
-def thresholds():
+def thresholds(modes):
     rng = Sequence(0x3003)
     case = Case("thresholds")
     grid = Grid()
@@ -212,7 +212,7 @@ def thresholds():
     case.setup += grid_writes(grid)
     case.setup += table_writes(32, entry)
     assert len(used) == 1024
-    case.setup += matrix_writes(32, random_matrix(rng))
+    case.setup += matrix_writes(32, random_matrix(rng), modes)
     moved = Grid(40, 24, 64, 64, 31, 2)
     assert moved.legal()
     case.items = [frame(0x3001, seed), frame(0x3002, seed + 1, record_beats(moved))]
@@ -226,7 +226,8 @@ def thresholds():
 # junk in the unused table bits. modes 0 to 5 each see one window whose
 # reference is set so that the mode lands exactly on a half (+-0.5, +-1.5,
 # +-2.5). their other coefficients sit on zero and invalid windows only.
-# modes 6 and 7 are dense.
+# modes 6 and 7 are dense. with three modes only the first three ties are
+# set (+0.5, +1.5, -0.5), and the other tie windows are plain windows.
 TIES = (  # mode, window, axis, coefficient, slope, expected mode value
     (0, (0, 2), "x", 1, 4096, 0),
     (1, (1, 5), "y", 1, 12288, 2),
@@ -237,7 +238,11 @@ TIES = (  # mode, window, axis, coefficient, slope, expected mode value
 )
 
 
-def zero_invalid():
+def ties_of(modes):
+    return [tie for tie in TIES if tie[0] < modes]
+
+
+def zero_invalid(modes):
     rng = Sequence(0x4004)
     case = Case("zero_invalid")
     grid = Grid(0, 0, 64, 64, 32, 4)
@@ -246,7 +251,7 @@ def zero_invalid():
     zero = {(r, c) for r, c in windows if (3 * r + c) % 7 == 0}
     invalid = {(r, c) for r, c in windows if (r + 5 * c) % 9 == 4}
     at_peak = {(r, c) for r, c in windows if (2 * r + 3 * c) % 23 == 5}
-    ties = {window: (mode, axis, coeff, slope) for mode, window, axis, coeff, slope, _ in TIES}
+    ties = {window: (mode, axis, coeff, slope) for mode, window, axis, coeff, slope, _ in ties_of(modes)}
     assert zero & invalid and not set(ties) & (zero | invalid | at_peak)
     for group in (zero, invalid, at_peak):
         assert {c % 2 for _, c in group} == {0, 1}
@@ -284,7 +289,7 @@ def zero_invalid():
 
     case.setup += grid_writes(grid)
     case.setup += table_writes(grid.ny, entry)
-    case.setup += matrix_writes(grid.ny, coeff)
+    case.setup += matrix_writes(grid.ny, coeff, modes)
     case.items = [frame(0x4001, seed, record_beats(grid))]
     return case
 
@@ -296,7 +301,7 @@ def zero_invalid():
 # one pixel past the right edge, a frame ignored for that grid during which
 # the origin moves back, orphan beats, and a last good frame. the good
 # frames are cut once their streams are out, so they count as short.
-def frame_errors():
+def frame_errors(modes):
     rng = Sequence(0x5005)
     case = Case("frame_errors")
     grid = Grid(0, 0, 64, 64, 32, 2)
@@ -306,7 +311,7 @@ def frame_errors():
     case.setup += grid_writes(grid)
     case.setup += table_writes(grid.ny, lambda r, c: TableEntry(
         rng.between(110, 200), rng.between(16384, 49152), rng.between(16384, 49152), 1))
-    case.setup += matrix_writes(grid.ny, random_matrix(rng))
+    case.setup += matrix_writes(grid.ny, random_matrix(rng), modes)
 
     good = record_beats(grid)
     band_one = (64 + 32) * 128 + 50
@@ -335,14 +340,14 @@ def frame_errors():
 # it sends those and the terminator once slope_ready rises, and the second
 # and third frames' streams follow whole. the second frame runs long enough
 # past its record for the drop to be clear of the release.
-def backpressure():
+def backpressure(modes):
     rng = Sequence(0x6006)
     case = Case("backpressure")
     grid = Grid(0, 0, 64, 64, 32, 2)
     case.setup += grid_writes(grid)
     case.setup += table_writes(grid.ny, lambda r, c: TableEntry(
         rng.between(110, 200), rng.between(16384, 49152), rng.between(16384, 49152), 1))
-    case.setup += matrix_writes(grid.ny, random_matrix(rng))
+    case.setup += matrix_writes(grid.ny, random_matrix(rng), modes)
     first, second = record_beats(grid), record_beats(grid, 1500)
     case.items = [frame(0x6001, 21, first), frame(0x6002, 22, second),
                   frame(0x6003, 23, record_beats(grid))]
@@ -357,7 +362,7 @@ def backpressure():
 # T2 in both rows, row 0 included (its set follows host writes). the 64
 # ring writes take about 90 core cycles each at the 25 MHz ring clock, and
 # all of them must land in the gap: row 1 loads when band 0 opens.
-def row0_rewrite():
+def row0_rewrite(modes):
     rng = Sequence(0x7007)
     case = Case("row0_rewrite")
     grid = Grid(0, 0, 64, 64, 32, 2)
@@ -372,7 +377,7 @@ def row0_rewrite():
 
     case.setup += grid_writes(grid)
     case.setup += table_writes(grid.ny, first)
-    case.setup += matrix_writes(grid.ny, random_matrix(rng))
+    case.setup += matrix_writes(grid.ny, random_matrix(rng), modes)
     case.items = [frame(0x7001, 31, record_beats(grid)), gap(8000),
                   frame(0x7002, 32, record_beats(grid))]
     case.gap_writes = [(1, address, data) for address, data in table_writes(grid.ny, second)]
@@ -385,14 +390,14 @@ CASES = (workload, grid_edges, thresholds, zero_invalid, frame_errors, backpress
 
 # expected results and files
 
-def run_case(builder):
-    case = builder()
-    engine = model.Engine()
+def run_case(builder, modes=model.MODES):
+    case = builder(modes)
+    engine = model.Engine(modes)
     for address, data in case.setup:
         assert engine.host_write(address, data), f"{case.name}: setup write {address:#06x}"
     result = engine.run(case.items, case.midframe, case.rec_low, case.slope_low,
                         case.gap_writes)
-    check_case(case, result)
+    check_case(case, result, modes)
     return case, result
 
 
@@ -401,7 +406,7 @@ def estimated_cycles(case):
             + RUN_END_CYCLES)
 
 
-def check_case(case, result):
+def check_case(case, result, modes):
     cycles = estimated_cycles(case)
     assert cycles <= CYCLE_BUDGET[case.name], \
         f"{case.name}: about {cycles} core cycles, over the budget of {CYCLE_BUDGET[case.name]}"
@@ -416,7 +421,7 @@ def check_case(case, result):
         assert ITEM_WRITE_CYCLES * count + 100 <= case.items[index][3], \
             f"{case.name}: {count} writes do not fit in item {index}"
     if case.name == "zero_invalid":
-        for mode, _, _, _, _, expected in TIES:
+        for mode, _, _, _, _, expected in ties_of(modes):
             value = model.to_signed(result.records[0] >> (32 * mode), 32)
             assert value == expected, (mode, value, expected)
 
@@ -472,12 +477,34 @@ hand. The format and the cases are described in Jerome-WFS verification,
 sections Case files and Cases.
 """
 
+README_MODES = """\
+{title}
+{underline}
+
+The folders here are generated by model/make_cases.py from the reference
+model at MODES = {modes} (``make cases-m{modes}``) and are committed with it.
+They are not edited by hand. The cases are those of tests/cases, with the
+matrix written for modes 0 to {last} only and zero expected in record slots
+{modes} to 7. In zero_invalid only the rounding ties of modes 0 to {last} are
+set. The format and the cases are described in Jerome-WFS verification,
+sections Case files and Cases.
+"""
+
+
+def readme(modes):
+    if modes == model.MODES:
+        return README
+    title = f"Test cases at MODES = {modes}"
+    return README_MODES.format(title=title, underline="=" * len(title), modes=modes, last=modes - 1)
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(
         os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--modes", type=int, default=model.MODES, choices=range(3, model.MODES + 1),
+                        metavar="3..8", help="mode count of the design, 8 by default")
     parser.add_argument("cases", nargs="*", help="case names, all by default")
     arguments = parser.parse_args()
 
@@ -489,11 +516,11 @@ def main():
 
     os.makedirs(arguments.out, exist_ok=True)
     with ProcessPoolExecutor(max_workers=max(1, min(arguments.jobs, 4))) as pool:
-        for case, result in pool.map(run_case, builders):
+        for case, result in pool.map(run_case, builders, [arguments.modes] * len(builders)):
             write_case(arguments.out, case, result)
             print(summary(case, result))
     with open(os.path.join(arguments.out, "README.rst"), "w") as handle:
-        handle.write(README)
+        handle.write(readme(arguments.modes))
 
 
 if __name__ == "__main__":
