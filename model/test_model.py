@@ -119,6 +119,55 @@ def mask_mismatches():
     return mismatches
 
 
+def derivative_mismatches(make_engine, modes=3):
+    mismatches = []
+    engine = make_engine(modes)
+    word = engine.host_read(model.ADDR_ID)
+    if word != 0x4A57_0100 | modes:
+        mismatches.append(("ID", word))
+
+    # every present bank holds a known word where the absent bank is tried
+    random = Lcg(3)
+    for bank in range(modes, 8):
+        for address in (0, 1, 16 * 7 + 9, 16 * 31 + 15, 511):
+            known = [random.below(2**64) for _ in range(modes)]
+            for present, value in enumerate(known):
+                engine.host_write(model.ADDR_MATRIX + 512 * present + address, value)
+            target = model.ADDR_MATRIX + 512 * bank + address
+            if engine.host_write(target, random.below(2**64)):
+                mismatches.append(("write taken", bank, address))
+            if engine.host_read(target) is not None:
+                mismatches.append(("read taken", bank, address))
+            for present, value in enumerate(known):
+                if engine.host_read(model.ADDR_MATRIX + 512 * present + address) != value:
+                    mismatches.append(("bank reached", bank, address, present))
+
+    # records against the full block with the same tables
+    records = []
+    for count in (modes, model.MODES):
+        engine = make_engine(count)
+        random = Lcg(7)
+        for address, data in zip((1, 2, 3), Grid(0, 0, 64, 64, 4, 2).registers()):
+            engine.host_write(address, data)
+        for r in range(2):
+            for c in range(32):
+                engine.host_write(0x1000 + 32 * r + c, TableEntry(130, 32768, 32768, 1).pack())
+        for m in range(count):
+            for address in range(32):
+                engine.host_write(model.ADDR_MATRIX + 512 * m + address, random.below(2**64))
+        items = [(0, 0x3A, 5, FRAME_BEATS), (0, 0x3B, 6, FRAME_BEATS)]
+        records.append(engine.run(items).records)
+    low = (1 << 32 * modes) - 1
+    for derived, full in zip(*records):
+        if derived >> (32 * modes) & ((1 << 32 * (8 - modes)) - 1):
+            mismatches.append(("slots", hex(derived)))
+        if derived & low != full & low or derived >> 256 != full >> 256:
+            mismatches.append(("modes", hex(derived), hex(full)))
+    if [len(r) for r in records] != [2, 2]:
+        mismatches.append(("records", records))
+    return mismatches
+
+
 class PixelTest(unittest.TestCase):
     def test_points(self):
         random = Lcg(1)
@@ -236,6 +285,20 @@ class GridTest(unittest.TestCase):
         self.assertIsNone(engine.host_read(0x0005))
 
 
+class DerivativeTest(unittest.TestCase):
+    def test_three_modes(self):
+        self.assertEqual(derivative_mismatches(model.Engine), [])
+
+    def test_id_and_banks(self):
+        engine = model.Engine(3)
+        self.assertEqual(engine.host_read(model.ADDR_ID), 0x4A570103)
+        self.assertTrue(engine.host_write(0x45FF, 1))
+        self.assertEqual(engine.host_read(0x45FF), 1)
+        for address in (0x4600, 0x47FF, 0x4A00, 0x4FFF):
+            self.assertFalse(engine.host_write(address, 2))
+            self.assertIsNone(engine.host_read(address))
+
+
 def small_engine(grid):
     engine = model.Engine()
     for address, data in zip((1, 2, 3), grid.registers()):
@@ -299,6 +362,32 @@ class BrokenRuleTest(unittest.TestCase):
             return original(banks, matrix, 32, ny)
         with mock.patch.object(model, "mode_sum", no_mask):
             self.assertNotEqual(mask_mismatches(), [])
+
+
+    def test_aliased_bank_is_caught(self):
+        class Aliased(model.Engine):
+            def host_write(self, address, data):
+                if model.ADDR_MATRIX + 512 * self.modes <= address < model.ADDR_MATRIX + 4096:
+                    m, word = divmod(address - model.ADDR_MATRIX, 512)
+                    self.matrix[m % self.modes][word] = data
+                    return False
+                return super().host_write(address, data)
+        self.assertTrue(any(item[0] == "bank reached" for item in derivative_mismatches(Aliased)))
+
+    def test_full_id_is_caught(self):
+        class FullId(model.Engine):
+            def host_read(self, address):
+                word = super().host_read(address)
+                return word | 8 if address == model.ADDR_ID else word
+        self.assertTrue(any(item[0] == "ID" for item in derivative_mismatches(FullId)))
+
+    def test_set_slot_is_caught(self):
+        original = model.record_word
+
+        def slot_three(tag, modes):
+            return original(tag, modes) | 1 << 96
+        with mock.patch.object(model, "record_word", slot_three):
+            self.assertTrue(any(item[0] == "slots" for item in derivative_mismatches(model.Engine)))
 
 
 if __name__ == "__main__":
