@@ -1,10 +1,33 @@
 include tools/tools.mk
 
-SYNTH := build/synth
-FLOW := build/flow
+# the level that the synthesis, layout and view targets build: the block, or with
+# DESIGN=jerome_wfs_m3 the three-mode derivative, from its own copy of the sources (m3-src)
+DESIGN ?= jerome_wfs
+M3 := build/m3
+M3_SRC := $(M3)/src
+ifeq ($(DESIGN),jerome_wfs_m3)
+BUILD := $(M3)
+DESCRIPTION := derivative/jerome_wfs_m3.json
+MODES := 3
+SOURCES_READY := $(M3_SRC)/rtl.sha
+else ifeq ($(DESIGN),jerome_wfs)
+BUILD := build
+DESCRIPTION := design.json
+MODES := 8
+SOURCES_READY :=
+else
+$(error DESIGN is jerome_wfs or jerome_wfs_m3)
+endif
+
+# the layout scripts take the level's settings from this
+export FLOW_DESIGN := $(DESIGN)
+
+SYNTH := $(BUILD)/synth
+FLOW := $(BUILD)/flow
 STAMPS := $(FLOW)/stamps
 LOGS := $(FLOW)/logs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESCRIPTION)"))["files"]))')
 SDC := constraints/jerome_wfs_func.sdc constraints/jerome_wfs_shift.sdc
 SETTINGS := flow/settings.tcl tools/layout_hooks.tcl
 
@@ -22,14 +45,14 @@ define stamp
 endef
 
 # synthesis
-synth: $(SYNTH)/jerome_wfs.v
+synth: $(SYNTH)/$(DESIGN).v
 
-$(STAMPS)/synth.sha: tools/synth.tcl constraints/jerome_wfs_func.sdc $(RTL) FORCE
+$(STAMPS)/synth.sha: tools/synth.tcl constraints/jerome_wfs_func.sdc $(SOURCES_READY) $(DESIGN_RTL) FORCE
 	$(stamp)
 
-$(SYNTH)/jerome_wfs.v: $(STAMPS)/synth.sha
+$(SYNTH)/$(DESIGN).v: $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH)
-	$(call synthesize,$(SYNTH),constraints/jerome_wfs_func.sdc,jerome_wfs 8 $(RTL))
+	$(call synthesize,$(SYNTH),constraints/jerome_wfs_func.sdc,$(DESIGN) $(MODES) $(DESIGN_RTL))
 
 # layout stages, each from the database of the one before
 floorplan: $(FLOW)/1_floorplan.odb
@@ -39,7 +62,7 @@ place: $(FLOW)/4_place.odb
 stitch: $(FLOW)/5_stitch.odb
 placed: $(FLOW)/placed.def
 
-$(STAMPS)/floorplan.sha: flow/floorplan.tcl $(SETTINGS) $(SDC) $(SYNTH)/jerome_wfs.v FORCE
+$(STAMPS)/floorplan.sha: flow/floorplan.tcl $(SETTINGS) $(SDC) $(SYNTH)/$(DESIGN).v FORCE
 	$(stamp)
 $(FLOW)/1_floorplan.odb: $(STAMPS)/floorplan.sha
 	@mkdir -p $(LOGS)
@@ -105,7 +128,7 @@ ECO_SCRIPT ?=
 eco: $(FLOW)/final.def flow/eco.tcl
 	ECO_SCRIPT=$(ECO_SCRIPT) $(call layout_stage,flow/eco.tcl,$(LOGS)/12_eco.log)
 
-gds: $(FLOW)/jerome_wfs.gds
+gds: $(FLOW)/$(DESIGN).gds
 
 # release 1.1, an ECO on the 1.0 layout: the patched RTL and bench in a copy, its synthesis, the
 # cones it changes found in the routed netlist, and the layout with those pins reconnected
@@ -160,8 +183,6 @@ $(ECO_FLOW)/jerome_wfs.gds: $(ECO_FLOW)/final.def flow/gds.py
 	klayout -zz -r flow/gds.py -rd def=$(ECO_FLOW)/final.def -rd out=$@ > $(ECO_FLOW)/logs/gds.log 2>&1
 
 # release 1.2, the three-mode derivative: the 1.1 sources in a copy with the derivative's own patch
-M3 := build/m3
-M3_SRC := $(M3)/src
 M3_PATCH := derivative/jerome_wfs_m3.patch
 
 .PHONY: m3-src m3-bench
@@ -184,6 +205,40 @@ m3-bench: m3-src
 	ln -sfn $(CURDIR)/tests $(M3_SRC)/tests
 	$(MAKE) -C $(M3_SRC) -f tb/bench.mk bench BENCH_RTL="$(RTL)" BENCH_BUILD=build/tb
 
+# the released layouts, rebuilt from this checkout, against the final DEFs of releases 1.0 and 1.1
+# (runs 47 and 48); the test damages one coordinate of a copy, which the comparison must find
+.PHONY: released-defs released-defs-test
+
+released-defs: $(FLOW)/final.def $(ECO_FLOW)/final.def
+	sha256sum -c flow/released_defs.sha256
+
+released-defs-test: $(FLOW)/final.def
+	@mkdir -p $(FLOW)/checks/released/build/flow
+	sed '0,/ PLACED ( \([0-9]*\)/s// PLACED ( 1\1/' $(FLOW)/final.def > $(FLOW)/checks/released/build/flow/final.def
+	@if (cd $(FLOW)/checks/released && grep 'build/flow/final.def' $(CURDIR)/flow/released_defs.sha256 | sha256sum -c --quiet) \
+	        > $(FLOW)/checks/released/log.txt 2>&1; then \
+	    echo "released-defs-test: FAIL, the damaged DEF matched"; exit 1; \
+	else echo "released-defs-test: pass, the damaged DEF did not match"; fi
+
+# cells of the synthesized netlist by unit, against the level's planned count
+PLANNED_CELLS := $(if $(filter jerome_wfs,$(DESIGN)),102000,65000)
+CELL_LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+.PHONY: cells-by-unit region-density
+
+cells-by-unit: $(SYNTH)/$(DESIGN).v scripts/cells_by_unit.py
+	python3 scripts/cells_by_unit.py $< $(CELL_LEFS) --planned $(PLANNED_CELLS) --report $(SYNTH)/cells_by_unit.txt
+
+# cell area over row area in each region of the level's settings, after placement
+region-density: $(FLOW)/placed.def scripts/region_density.py
+	@mkdir -p $(FLOW)/reports
+	python3 scripts/region_density.py $< --report $(FLOW)/reports/region_density.txt
+
+# any flow or check target on the derivative, such as m3-gds or m3-check-floorplan
+m3-%: m3-src
+	$(MAKE) DESIGN=jerome_wfs_m3 $*
+
 # the comparison must find no changed cone between the 1.0 netlists and fail
 eco-cones-test: $(FLOW)/final.def
 	@mkdir -p $(ECO)/checks
@@ -204,7 +259,7 @@ clock-report: $(FLOW)/final.def flow/clock_report.tcl
 	FLOW_DIR=$(FLOW) CLOCK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CLOCK_SPEF_FAST) \
 		openroad -no_init -exit flow/clock_report.tcl > $(LOGS)/clock_report.log 2>&1
 
-$(FLOW)/jerome_wfs.gds: $(FLOW)/final.def flow/gds.py
+$(FLOW)/$(DESIGN).gds: $(FLOW)/final.def flow/gds.py
 	klayout -zz -r flow/gds.py -rd def=$(FLOW)/final.def -rd out=$@ > $(LOGS)/11_gds.log 2>&1
 
 pictures: $(FLOW)/placed.png $(FLOW)/final.png
@@ -218,7 +273,7 @@ $(FLOW)/%.png: $(FLOW)/%.def flow/picture.tcl
 
 # constraints and taps before routing, as sign-off reads them
 early: $(FLOW)/placed.def
-	signoff run signoff/jerome_wfs.toml --early $(FLOW)/placed.def --out $(FLOW)/early
+	signoff run signoff/$(DESIGN).toml --early $(FLOW)/placed.def --out $(FLOW)/early
 
 # own checks of the placed layout and the netlists, and their tests on damaged inputs
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -226,16 +281,16 @@ FANOUT_LIBS := --liberty $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	--liberty $(PLATFORM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
 check-floorplan: $(FLOW)/placed.def
-	FLOW_DIR=$(FLOW) python3 scripts/check_floorplan.py $(FLOW)/placed.def
+	FLOW_DIR=$(FLOW) FLOW_DESIGN=$(DESIGN) python3 scripts/check_floorplan.py $(FLOW)/placed.def
 
-FANOUT_NETLIST ?= $(SYNTH)/jerome_wfs.v
+FANOUT_NETLIST ?= $(SYNTH)/$(DESIGN).v
 
 check-fanout: $(FANOUT_NETLIST)
 	@mkdir -p $(FLOW)/reports
 	python3 scripts/fanout.py $(FANOUT_NETLIST) $(FANOUT_LIBS) --report $(FLOW)/reports/fanout.txt
 
 test-checks: $(FLOW)/placed.def
-	FLOW_DIR=$(FLOW) sh scripts/check_floorplan_test.sh $(FLOW)/placed.def $(FLOW)/checks
+	FLOW_DIR=$(FLOW) FLOW_DESIGN=$(DESIGN) sh scripts/check_floorplan_test.sh $(FLOW)/placed.def $(FLOW)/checks
 	sh scripts/fanout_test.sh $(FLOW)/checks
 
 # own checks of the routed layout: router DRC, unrouted nets, the flow's slack, TopMetal2 left empty
@@ -244,8 +299,8 @@ PYTHON_EXE ?= python3
 check-route: $(FLOW)/final.def
 	python3 scripts/check_route.py $(FLOW)
 
-check-top-metal: $(FLOW)/jerome_wfs.gds
-	$(PYTHON_EXE) scripts/check_top_metal.py $(FLOW)/jerome_wfs.gds
+check-top-metal: $(FLOW)/$(DESIGN).gds
+	$(PYTHON_EXE) scripts/check_top_metal.py $(FLOW)/$(DESIGN).gds --top $(DESIGN)
 
 test-route-checks: $(FLOW)/final.def
 	@mkdir -p $(FLOW)/checks
@@ -256,66 +311,66 @@ test-route-checks: $(FLOW)/final.def
 # sign-off's extraction, timing models, the modes' constraints with the budgets as numbers, and the
 # abstract; then the check of all of them against the finished layout. They are written from the
 # layout that ships, the ECO's since release 1.1.
-VIEW_FLOW ?= $(ECO_FLOW)
+VIEW_FLOW ?= $(if $(filter jerome_wfs,$(DESIGN)),$(ECO_FLOW),$(FLOW))
 VIEW_LOGS = $(VIEW_FLOW)/logs
 VIEWS = $(VIEW_FLOW)/views
 VIEW_WORK = $(VIEWS)/check
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
-VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jerome_wfs_$(mode)_$(corner).sdc))
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc))
 VIEW_PORTS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/ports_$(mode)_$(corner)_source.txt $(VIEW_WORK)/ports_$(mode)_$(corner)_handoff.txt)) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/ports_func_$(corner)_model.txt)
 view_mode = $(word 1,$(subst _, ,$*))
 view_corner = $(word 2,$(subst _, ,$*))
 
-VIEW_FILES = $(VIEWS)/jerome_wfs.gds $(VIEWS)/jerome_wfs.lef $(VIEWS)/jerome_wfs.v $(VIEW_SDCS) \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jerome_wfs_$(corner).lib $(VIEWS)/jerome_wfs_$(corner).spef)
+VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_SDCS) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
 
 views: $(VIEW_WORK)/views_check.txt $(VIEW_FILES)
 
-$(VIEWS)/jerome_wfs.v: $(VIEW_FLOW)/final.def
+$(VIEWS)/$(DESIGN).v: $(VIEW_FLOW)/final.def
 	@mkdir -p $(VIEWS)
 	cp $(VIEW_FLOW)/final.v $@
 
-$(VIEWS)/jerome_wfs.gds: $(VIEW_FLOW)/jerome_wfs.gds
+$(VIEWS)/$(DESIGN).gds: $(VIEW_FLOW)/$(DESIGN).gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/jerome_wfs_%.spef: $(VIEW_FLOW)/final.def flow/extract.tcl flow/settings.tcl
+$(VIEWS)/$(DESIGN)_%.spef: $(VIEW_FLOW)/final.def flow/extract.tcl flow/settings.tcl
 	@mkdir -p $(VIEWS) $(VIEW_LOGS)
 	FLOW_DIR=$(VIEW_FLOW) VIEW_CORNER=$* VIEW_DIR=$(VIEWS) openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $(VIEW_LOGS)/views_extract_$*.log 2>&1
 
-$(VIEWS)/jerome_wfs_%.lib: $(VIEWS)/jerome_wfs_%.spef flow/views.tcl $(SETTINGS) constraints/jerome_wfs_func.sdc
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef flow/views.tcl $(SETTINGS) constraints/jerome_wfs_func.sdc
 	@mkdir -p $(VIEW_WORK)
 	VIEW_STEP=model VIEW_CORNER=$* VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) $(call layout_stage_in,$(VIEW_FLOW),flow/views.tcl,$(VIEW_LOGS)/views_model_$*.log)
 
-$(VIEWS)/jerome_wfs.lef: $(VIEW_FLOW)/final.def flow/views.tcl
+$(VIEWS)/$(DESIGN).lef: $(VIEW_FLOW)/final.def flow/views.tcl
 	@mkdir -p $(VIEWS)
 	VIEW_STEP=lef VIEW_CORNER=slow VIEW_DIR=$(VIEWS) $(call layout_stage_in,$(VIEW_FLOW),flow/views.tcl,$(VIEW_LOGS)/views_lef.log)
 
-$(VIEW_SDCS): $(VIEWS)/jerome_wfs_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jerome_wfs_$(corner).spef) flow/views.tcl $(SDC)
+$(VIEW_SDCS): $(VIEWS)/$(DESIGN)_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) flow/views.tcl $(SDC)
 	VIEW_STEP=sdc VIEW_MODE=$(view_mode) VIEW_CORNER=$(view_corner) VIEW_DIR=$(VIEWS) $(call layout_stage_in,$(VIEW_FLOW),flow/views.tcl,$(VIEW_LOGS)/views_sdc_$*.log)
 
-$(VIEW_WORK)/ports_%_source.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jerome_wfs_$(corner).spef) flow/port_timing.tcl $(SDC)
+$(VIEW_WORK)/ports_%_source.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) flow/port_timing.tcl $(SDC)
 	@mkdir -p $(VIEW_WORK)
 	FLOW_DIR=$(VIEW_FLOW) VIEW_CORNER=$(view_corner) VIEW_DIR=$(VIEWS) VIEW_SDC=constraints/jerome_wfs_$(view_mode).sdc VIEW_OUT=$@ \
 		openroad -no_init -no_splash -threads 2 -exit flow/port_timing.tcl > $(VIEW_LOGS)/views_ports_$*_source.log 2>&1
 
-$(VIEW_WORK)/ports_%_handoff.txt: $(VIEWS)/jerome_wfs_%.sdc flow/port_timing.tcl
+$(VIEW_WORK)/ports_%_handoff.txt: $(VIEWS)/$(DESIGN)_%.sdc flow/port_timing.tcl
 	@mkdir -p $(VIEW_WORK)
 	FLOW_DIR=$(VIEW_FLOW) VIEW_CORNER=$(view_corner) VIEW_DIR=$(VIEWS) VIEW_SDC=$< VIEW_OUT=$@ \
 		openroad -no_init -no_splash -threads 2 -exit flow/port_timing.tcl > $(VIEW_LOGS)/views_ports_$*_handoff.log 2>&1
 
-$(VIEW_WORK)/ports_func_%_model.txt: $(VIEWS)/jerome_wfs_%.lib $(VIEWS)/jerome_wfs_func_%.sdc flow/model_timing.tcl
+$(VIEW_WORK)/ports_func_%_model.txt: $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_func_%.sdc flow/model_timing.tcl
 	FLOW_DIR=$(VIEW_FLOW) VIEW_CORNER=$* VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW_OUT=$@ \
 		sta -no_init -no_splash -exit flow/model_timing.tcl > $(VIEW_LOGS)/views_ports_func_$*_model.log 2>&1
 
-$(VIEW_WORK)/views_check.txt: $(VIEW_PORTS) $(VIEWS)/jerome_wfs.lef scripts/check_views.py
-	python3 scripts/check_views.py --work $(VIEW_WORK) --lef $(VIEWS)/jerome_wfs.lef --def $(VIEW_FLOW)/final.def --report $@.new
+$(VIEW_WORK)/views_check.txt: $(VIEW_PORTS) $(VIEWS)/$(DESIGN).lef scripts/check_views.py
+	python3 scripts/check_views.py --design $(DESIGN) --work $(VIEW_WORK) --lef $(VIEWS)/$(DESIGN).lef --def $(VIEW_FLOW)/final.def --report $@.new
 	mv $@.new $@
 
 test-view-checks: $(VIEW_WORK)/views_check.txt
-	sh scripts/check_views_test.sh $(VIEW_WORK) $(VIEWS)/jerome_wfs.lef $(VIEW_FLOW)/final.def $(VIEW_FLOW)/checks/views
+	sh scripts/check_views_test.sh $(VIEW_WORK) $(VIEWS)/$(DESIGN).lef $(VIEW_FLOW)/final.def $(VIEW_FLOW)/checks/views
 
 clean-flow:
 	rm -rf $(FLOW) $(SYNTH)

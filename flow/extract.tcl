@@ -13,4 +13,4 @@ set scale [dict get {slow 1.12 fast 0.88} $corner]
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 adjust_rc -cc_factor $scale -gndc_factor $scale
-write_spef $::env(VIEW_DIR)/jerome_wfs_$corner.spef
+write_spef $::env(VIEW_DIR)/${design}_$corner.spef

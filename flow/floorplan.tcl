@@ -67,7 +67,7 @@ make_tracks TopMetal2
 # macros: the owner's name decides the place, R0 with pins down or MX with pins up
 set slope_upper_y [expr {$core_top - $sram_height}]
 proc sram_place {name} {
-    global middle_x east_x tile_pitch slope_upper_y slope_lower_y table_upper_y table_lower_y
+    global middle_x east_x tile_pitch mode_tiles slope_upper_y slope_lower_y table_upper_y table_lower_y
     set side [expr {[string match *u_bank_even* $name] ? "upper" : "lower"}]
     if {[string match *u_recon_ctrl* $name]} {
         return [expr {$side eq "upper" ? [list $middle_x $slope_upper_y R0] : [list $middle_x $slope_lower_y MX]}]
@@ -76,7 +76,8 @@ proc sram_place {name} {
         return [expr {$side eq "upper" ? [list $middle_x $table_upper_y R0] : [list $middle_x $table_lower_y MX]}]
     }
     if {[regexp {g_mode\D*(\d+)} $name -> mode]} {
-        return [list [lindex $east_x [expr {$mode % 2}]] [expr {($mode / 2) * $tile_pitch}] MX]
+        lassign [dict get $mode_tiles $mode] column row
+        return [list [lindex $east_x $column] [expr {$row * $tile_pitch}] MX]
     }
     error "no place for SRAM $name"
 }

@@ -6,7 +6,7 @@ set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
 define_corners $corner
 foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
-read_liberty $view_dir/jerome_wfs_$corner.lib
+read_liberty $view_dir/${design}_$corner.lib
 
 # a chip that wires every port of the block to a port of its own
 set netlist [open $flow_dir/final.v]
@@ -22,12 +22,12 @@ close $netlist
 set wrapper [open $::env(VIEW_WORK)/model_chip_$corner.v w]
 puts $wrapper "module chip ([join [lmap port $ports { lindex $port 2 }] {, }]);"
 foreach port $ports { puts $wrapper "  [lindex $port 0] [lindex $port 1] [lindex $port 2];" }
-puts $wrapper "  jerome_wfs block ([join [lmap port $ports { string cat .[lindex $port 2] ( [lindex $port 2] ) }] {, }]);"
+puts $wrapper "  $design block ([join [lmap port $ports { string cat .[lindex $port 2] ( [lindex $port 2] ) }] {, }]);"
 puts $wrapper "endmodule"
 close $wrapper
 read_verilog $::env(VIEW_WORK)/model_chip_$corner.v
 link_design chip
-read_sdc $view_dir/jerome_wfs_func_$corner.sdc
+read_sdc $view_dir/${design}_func_$corner.sdc
 
 # worst setup and hold slack at every port but the clocks
 set out [open $::env(VIEW_OUT) w]

@@ -31,6 +31,30 @@ dict for {mode sram} $srams {
     puts "region mode_tile_$mode: $members cells"
 }
 
+# units held to their part of a column, as the settings of the level give them
+foreach unit $unit_regions {
+    lassign $unit name patterns box
+    set region [odb::dbRegion_create $block $name]
+    lassign [lmap value $box { expr {int($value * $dbu)} }] x0 y0 x1 y1
+    odb::dbBox_create $region [expr {[$core xMin] + $x0}] [expr {[$core yMin] + $y0}] \
+        [expr {[$core xMin] + $x1}] [expr {[$core yMin] + $y1}]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set plain [string map {\\ ""} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $plain]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    puts "region $name: $members cells"
+}
+
 # synthesis buffers were chosen before the cells had places; the repairs choose them anew
 remove_buffers
 

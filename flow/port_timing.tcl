@@ -7,7 +7,7 @@ foreach lef $cell_lefs { read_lef $lef }
 define_corners $corner
 foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
 read_def $flow_dir/final.def
-read_spef $::env(VIEW_DIR)/jerome_wfs_$corner.spef
+read_spef $::env(VIEW_DIR)/${design}_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]

@@ -9,20 +9,10 @@ set corner_libs [dict create \
 
 set flow_dir $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
-set design jerome_wfs
+set design [expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : "jerome_wfs"}]
 set func_sdc constraints/jerome_wfs_func.sdc
 
-# floorplan
-# the SRAM columns fix the width: a 600 um west column, a 40 um halo, the middle SRAM (784.48 um),
-# two halos, two east SRAM columns with a 40 um channel, and a 65 um strip for the raw-frame exit,
-# so 3140 um. The height is fixed from the frozen netlist at 62% starting utilization. By the
-# cells' LEF areas it holds 1.753 mm2 of cells, 0.278 mm2 more once the flops take their scan
-# twins, and 1.801 mm2 of SRAMs: 3.833 mm2, which at 62% needs 6.182 mm2 of core, 1968.6 um high,
-# so 521 rows (1969.38 um). A mode tile is then a quarter of that, with 221 um of logic over its
-# SRAM and halos. The floorplan stage prints these figures for the netlist at hand
-# (reports/floorplan.txt).
-set core_width 3140.0
-set core_height 1969.4
+# floorplan, common to both levels
 set core_margin 10.08
 set target_utilization 0.62
 set utilization_limit 0.75
@@ -30,26 +20,102 @@ set halo 40.0
 set sram_width 784.48
 set sram_height 191.34
 
-# macro places in core coordinates, keyed by the owner of each bank
-set middle_x 640.0
-set east_x [list 1465.0 2290.0]
-set tile_pitch [expr {$core_height / 4}]
-set slope_lower_y [expr {$core_height / 2 + $halo}]
-set table_upper_y [expr {$core_height / 2 - $halo - $sram_height}]
-set table_lower_y 150.0
-
-# pins: edge and stretch in core x or y, per interface
-set pin_regions {
-    {pix_* left *}
-    {raw_in_* left *}
-    {raw_out_* right *}
-    {rec_* top 1465-3140}
-    {slope_* top 640-1425}
-    {ring_* bottom 640-1425}
-    {clk_* bottom 900-1100}
-    {rst_* bottom 900-1100}
-    {test_mode bottom 640-1425}
-    {scan_* bottom *}
+# sizes, macro places in core coordinates, regions and pin stretches of each level. Each matrix bank
+# has its tile's column (an entry of east_x) and row (of tile_pitch). Units named in unit_regions
+# are held to their box, in core coordinates, during global placement.
+switch -- $design {
+    jerome_wfs {
+        # the SRAM columns fix the width: a 600 um west column, a 40 um halo, the middle SRAM
+        # (784.48 um), two halos, two east SRAM columns with a 40 um channel, and a 65 um strip for
+        # the raw-frame exit, so 3140 um. The height is fixed from the frozen netlist at 62% starting
+        # utilization. By the cells' LEF areas it holds 1.753 mm2 of cells, 0.278 mm2 more once the
+        # flops take their scan twins, and 1.801 mm2 of SRAMs: 3.833 mm2, which at 62% needs
+        # 6.182 mm2 of core, 1968.6 um high, so 521 rows (1969.38 um). A mode tile is then a quarter
+        # of that, with 221 um of logic over its SRAM and halos. The floorplan stage prints these
+        # figures for the netlist at hand (reports/floorplan.txt).
+        set core_width 3140.0
+        set core_height 1969.4
+        set middle_x 640.0
+        set east_x [list 1465.0 2290.0]
+        set tile_pitch [expr {$core_height / 4}]
+        set mode_tiles {0 {0 0} 1 {1 0} 2 {0 1} 3 {1 1} 4 {0 2} 5 {1 2} 6 {0 3} 7 {1 3}}
+        set slope_lower_y [expr {$core_height / 2 + $halo}]
+        set table_upper_y [expr {$core_height / 2 - $halo - $sram_height}]
+        set table_lower_y 150.0
+        set unit_regions {}
+        set density_regions {
+            {west_column {0 0 600 1969.38}}
+            {table_band {640 381.34 1424.48 713.35}}
+            {slope_band {640 1256.03 1424.48 1738.04}}
+            {tile_logic_0 {1465 231.34 2249.48 452.35}}
+            {tile_logic_7 {2290 1708.38 3074.48 1929.38}}
+            {east_strip {3114.48 0 3140.16 1969.38}}
+        }
+        set pin_regions {
+            {pix_* left *}
+            {raw_in_* left *}
+            {raw_out_* right *}
+            {rec_* top 1465-3140}
+            {slope_* top 640-1425}
+            {ring_* bottom 640-1425}
+            {clk_* bottom 900-1100}
+            {rst_* bottom 900-1100}
+            {test_mode bottom 640-1425}
+            {scan_* bottom *}
+        }
+    }
+    jerome_wfs_m3 {
+        # the columns of the block with three tiles in one east column: a 700 um west column, a halo,
+        # the middle SRAM, a halo, the east SRAM and the 65 um strip for the raw-frame exit, so
+        # 2415 um. The trial netlist holds 1.201 mm2 of cells, 0.208 mm2 more as scan twins, and
+        # 1.051 mm2 of SRAMs: 2.460 mm2, which at 62% needs 3.968 mm2 of core, 1643.0 um high at
+        # 2415 um, so 435 rows (1644.30 um).
+        set core_width 2415.0
+        set core_height 1644.4
+        set middle_x 740.0
+        set east_x [list 1565.0]
+        set tile_pitch [expr {$core_height / 3}]
+        set mode_tiles {0 {0 0} 1 {0 1} 2 {0 2}}
+        # the middle column's 639 um of logic between its four banks and six halos is split by the
+        # cells' area with scan twins: 0.1436 mm2 for the window table and its threshold registers,
+        # 0.1280 mm2 for the divider, the slope unit and the slope banks' controller. The table band
+        # gets 338 um and the slope band 301 um, each about 54% full, as the block's table band is.
+        set table_lower_y 0.0
+        set table_upper_y 609.0
+        set slope_lower_y [expr {$table_upper_y + $sram_height + 2 * $halo}]
+        # the ring node, bridge and configuration registers (0.080 mm2) at the south end of the west
+        # column, near the ring pins, at about 60%, and the 273 raw-frame exit registers in the east
+        # strip beside their pins, one to a row
+        set unit_regions {
+            {ring_host {u_ring_node/* u_ring_bridge/* u_config_regs/*} {0.0 0.0 700.0 190.0}}
+            {window_table {u_window_table/*} {740.0 231.34 1524.48 569.0}}
+            {slopes {u_centroid_div/* u_slope_unit/* u_recon_ctrl/*} {740.0 1111.68 1524.48 1412.96}}
+            {raw_exit {u_raw_pipe/exit_*} {2389.48 0.0 2414.88 1644.30}}
+        }
+        set density_regions {
+            {west_column {0 0 700 1644.30}}
+            {ring_host {0 0 700 190}}
+            {table_band {740 231.34 1524.48 569.0}}
+            {slope_band {740 1111.68 1524.48 1412.96}}
+            {tile_logic_0 {1565 231.34 2349.48 508.1}}
+            {tile_logic_1 {1565 779.47 2349.48 1056.27}}
+            {tile_logic_2 {1565 1327.61 2349.48 1604.30}}
+            {east_strip {2389.48 0 2414.88 1644.30}}
+        }
+        set pin_regions {
+            {pix_* left *}
+            {raw_in_* left *}
+            {raw_out_* right *}
+            {rec_* top 1565-2415}
+            {slope_* top 740-1525}
+            {ring_* bottom 40-640}
+            {clk_* bottom 560-700}
+            {rst_* bottom 560-700}
+            {test_mode bottom 0-700}
+            {scan_* bottom *}
+        }
+    }
+    default { error "no floorplan settings for $design" }
 }
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2

@@ -25,7 +25,7 @@ proc load_layout {spef} {
 # the model of the block as a cell, from the function mode's constraints without the input driving
 # cell, so that the chip's own drivers are not counted twice
 if {$step eq "model"} {
-    load_layout $view_dir/jerome_wfs_$corner.spef
+    load_layout $view_dir/${design}_$corner.spef
     set constraints [open $func_sdc]
     set filtered [open $::env(VIEW_WORK)/model_$corner.sdc w]
     foreach line [split [read $constraints] \n] {
@@ -35,7 +35,7 @@ if {$step eq "model"} {
     close $filtered
     read_sdc $::env(VIEW_WORK)/model_$corner.sdc
     set_propagated_clock [all_clocks]
-    write_timing_model -library_name jerome_wfs_$corner $view_dir/jerome_wfs_$corner.lib
+    write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
     exit
 }
 
@@ -44,7 +44,7 @@ if {$step eq "model"} {
 # that sign-off's helper takes as the reference
 if {$step eq "sdc"} {
     set mode $::env(VIEW_MODE)
-    load_layout $view_dir/jerome_wfs_$corner.spef
+    load_layout $view_dir/${design}_$corner.spef
     set source constraints/jerome_wfs_$mode.sdc
     read_sdc $source
 
@@ -52,7 +52,7 @@ if {$step eq "sdc"} {
     set lines [split [string trimright [read $file] \n] \n]
     close $file
     set references {}
-    set out [open $view_dir/jerome_wfs_${mode}_$corner.sdc w]
+    set out [open $view_dir/${design}_${mode}_$corner.sdc w]
     puts $out "# $mode mode at the $corner corner, written from $source by flow/views.tcl"
     foreach line $lines {
         if {[regexp {^source /opt/} $line]} {
@@ -90,7 +90,7 @@ if {$step eq "sdc"} {
 # blocked as well, and TopMetal2 and TopVia2 stay free for the chip's grid.
 if {$step eq "lef"} {
     read_db $flow_dir/final.odb
-    set lef $view_dir/jerome_wfs.lef
+    set lef $view_dir/$design.lef
     write_abstract_lef -bloat_occupied_layers $lef
     set die [[ord::get_db_block] getDieArea]
     set units [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -11,7 +11,7 @@ from collections import defaultdict
 
 SETTINGS = ["core_width", "core_height", "halo", "target_utilization", "utilization_limit", "middle_x",
             "sram_master", "sram_width", "east_x", "signal_layers", "top_routing_layer", "pin_layer_horizontal",
-            "pin_layer_vertical", "scan_chains", "ring_chain", "tech_lef"]
+            "pin_layer_vertical", "scan_chains", "ring_chain", "tech_lef", "design", "tile_pitch", "mode_tiles"]
 ORIENTATIONS = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "E": "R270", "W": "R90", "FE": "MXR90", "FW": "MYR90"}
 PASS_THROUGH = {"sg13g2_buf_*": ("A", "X"), "sg13g2_dlygate*": ("A", "X"), "sg13g2_inv_*": ("A", "Y"),
                 "sg13g2_slgcp_*": ("CLK", "GCLK"), "sg13g2_lgcp_*": ("CLK", "GCLK")}
@@ -23,8 +23,8 @@ class InputError(Exception):
     pass
 
 
-def read_settings(path):
-    """The flow's settings as tclsh evaluates them."""
+def read_settings(path, extra=()):
+    """The flow's settings as tclsh evaluates them, for the level that FLOW_DESIGN names."""
     names = " ".join(SETTINGS)
     script = f"""source {{{path}}}
 foreach name {{{names}}} {{ puts "$name\\t[set $name]" }}
@@ -32,12 +32,14 @@ foreach region $pin_regions {{ puts "pin_region\\t[join $region \\t]" }}
 foreach pattern $sync_first_stages {{ puts "sync_first_stage\\t$pattern" }}
 foreach lef $cell_lefs {{ puts "cell_lef\\t$lef" }}
 """
+    if "density_regions" in extra:
+        script += "foreach region $density_regions { puts \"density_region\\t[join $region \\t]\" }\n"
     env = dict(os.environ)
     env.setdefault("FLOW_DIR", ".")
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=env)
     if result.returncode != 0:
         raise InputError(f"settings: {result.stderr.strip()}")
-    settings = {"pin_regions": [], "sync_first_stages": [], "cell_lefs": []}
+    settings = {"pin_regions": [], "sync_first_stages": [], "cell_lefs": [], "density_regions": []}
     for line in result.stdout.splitlines():
         key, *values = line.split("\t")
         if key == "pin_region":
@@ -46,12 +48,22 @@ foreach lef $cell_lefs {{ puts "cell_lef\\t$lef" }}
             settings["sync_first_stages"].append(values[0])
         elif key == "cell_lef":
             settings["cell_lefs"].append(values[0])
+        elif key == "density_region":
+            box = [float(value) for value in values[1].split()]
+            if len(box) != 4:
+                raise InputError(f"settings: density region {values[0]} is not a box")
+            settings["density_regions"].append((values[0], box))
         else:
             settings[key] = values[0]
     for key in ("core_width", "core_height", "halo", "target_utilization", "utilization_limit", "middle_x",
                 "sram_width"):
         settings[key] = float(settings[key])
     settings["east_x"] = [float(value) for value in settings["east_x"].split()]
+    settings["tile_pitch"] = float(settings["tile_pitch"])
+    tiles = re.findall(r"(\d+) \{(\d+) (\d+)\}", settings["mode_tiles"])
+    if not tiles:
+        raise InputError(f"settings: mode_tiles {settings['mode_tiles']!r} unparsed")
+    settings["mode_tiles"] = {int(mode): (int(column), int(row)) for mode, column, row in tiles}
     for key in ("scan_chains", "ring_chain"):
         settings[key] = int(settings[key])
     return settings
@@ -257,6 +269,7 @@ class Checker:
         east_x = self.core[0] + self.settings["east_x"][0]
         pairs = defaultdict(list)
         modes = []
+        tiles = self.settings["mode_tiles"]
         for name, (x0, y0, x1, y1, orient) in self.macros.items():
             if orient not in ("N", "FS"):
                 self.fail(f"macro {name} is turned {ORIENTATIONS.get(orient, orient)}; only R0 and MX are allowed")
@@ -267,6 +280,16 @@ class Checker:
                     self.fail(f"matrix bank {name} is {ORIENTATIONS.get(orient, orient)}; MX puts its pins under the MAC")
                 if x0 < east_x - 1e-6:
                     self.fail(f"matrix bank {name} lies west of the east region")
+                found = re.match(r"g_mode\[(\d+)\]", owner)
+                mode = int(found.group(1)) if found else None
+                if mode not in tiles:
+                    self.fail(f"matrix bank {name} belongs to no mode tile of the settings")
+                    continue
+                column, row = tiles[mode]
+                want = (self.core[0] + self.settings["east_x"][column], self.core[1] + row * self.settings["tile_pitch"])
+                if abs(x0 - want[0]) > 0.01 or abs(y0 - want[1]) > 0.01:
+                    self.fail(f"matrix bank {name} at ({x0:.2f}, {y0:.2f}), its tile (column {column}, row {row}) "
+                              f"at ({want[0]:.2f}, {want[1]:.2f})")
             elif owner in ("u_recon_ctrl", "u_window_table"):
                 pairs[owner].append(name)
                 if abs(x0 - middle_x) > 1e-3:
@@ -285,10 +308,8 @@ class Checker:
                 self.fail(f"slope banks of {owner} are not in the north half")
             if not north and self.macros[upper][3] > middle + 1e-6:
                 self.fail(f"window-table banks of {owner} are not in the south half")
-        columns = {round(self.macros[name][0], 2) for name in modes}
-        rows = {round(self.macros[name][1], 2) for name in modes}
-        if modes and (len(columns) != 2 or len(rows) != len(modes) // 2):
-            self.fail(f"{len(modes)} matrix banks stand in {len(columns)} columns and {len(rows)} rows, two columns wanted")
+        if len(modes) != len(tiles):
+            self.fail(f"{len(modes)} matrix banks placed, {len(tiles)} mode tiles in the settings of {self.settings['design']}")
         self.notes.append(f"{len(self.macros)} SRAMs: {len(modes)} matrix banks, "
                           f"{sum(len(names) for names in pairs.values())} in facing pairs")
 
@@ -459,6 +480,7 @@ def main():
     sizes = read_lef_sizes(settings["cell_lefs"])
     checker = Checker(Def(args.def_file), settings, sizes)
     checker.run()
+    print(f"check_floorplan: level {settings['design']}")
     for note in checker.notes:
         print(f"check_floorplan: {note}")
     for failure in checker.failures:

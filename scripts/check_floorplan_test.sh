@@ -70,6 +70,16 @@ open(sys.argv[2], "w").write(text)
 PY
 expect_fail halo "within the halo"
 
+# a matrix bank moved off its tile
+python3 - "$good" "$work/tile.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r"(- \S*g_mode\S+ RM_IHPSG13\S+ \+ (?:FIXED|PLACED|FIRM) \( -?\d+ )(-?\d+)",
+              lambda match: match.group(1) + str(int(match.group(2)) + 100000), text, count=1)
+open(sys.argv[2], "w").write(text)
+PY
+expect_fail tile "its tile (column"
+
 # a DEF cut short
 head -c 200000 "$good" > "$work/short.def"
 expect_fail short "cannot check"
