@@ -109,4 +109,25 @@ foreach region $pin_regions {
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
+# pins that the settings spread evenly along their stretch, each facing a register of its own
+set die [$block getDieArea]
+foreach spread $spread_pins {
+    lassign $spread pattern edge low high
+    set names [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
+    set step [expr {($high - $low) / [llength $names]}]
+    set along [expr {($edge in {left right} ? $core_y : $core_x) + $low + $step / 2}]
+    foreach name $names {
+        switch -- $edge {
+            left { set location [list [expr {[$die xMin] / double($dbu)}] $along] }
+            right { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
+            bottom { set location [list $along [expr {[$die yMin] / double($dbu)}]] }
+            top { set location [list $along [expr {[$die yMax] / double($dbu)}]] }
+        }
+        set layer [expr {$edge in {left right} ? $pin_layer_horizontal : $pin_layer_vertical}]
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        set along [expr {$along + $step}]
+    }
+    puts "[llength $names] pins $pattern spread on the $edge edge, $step um apart"
+}
+
 write_db $flow_dir/1_floorplan.odb

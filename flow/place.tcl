@@ -3,8 +3,8 @@ load_design $flow_dir/3_pdn.odb
 read_constraints
 set_routing_layers -signal $signal_layers
 
-# one region a mode tile for global placement, between the halo over its SRAM and the halo under
-# the next row
+# one region a mode tile for global placement, from the halo over its SRAM up to the halo under the
+# next row, or as high as the settings allow
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -16,9 +16,12 @@ foreach inst [$block getInsts] {
 }
 dict for {mode sram} $srams {
     set box [$sram getBBox]
-    set top [expr {min([$core yMax], [$box yMax] + int($tile_pitch * $dbu) - int($sram_height * $dbu))}]
+    set top [expr {min([$core yMax], [$box yMax] + int($tile_pitch * $dbu) - int($sram_height * $dbu)) - int($halo * $dbu)}]
+    if {$tile_region_height ne ""} {
+        set top [expr {min($top, [$box yMax] + int(($halo + $tile_region_height) * $dbu))}]
+    }
     set region [odb::dbRegion_create $block mode_tile_$mode]
-    odb::dbBox_create $region [$box xMin] [expr {[$box yMax] + int($halo * $dbu)}] [$box xMax] [expr {$top - int($halo * $dbu)}]
+    odb::dbBox_create $region [$box xMin] [expr {[$box yMax] + int($halo * $dbu)}] [$box xMax] $top
     $region setRegionType INCLUSIVE
     set group [odb::dbGroup_create $region mode_tile_$mode]
     set members 0

@@ -39,10 +39,12 @@ switch -- $design {
         set east_x [list 1465.0 2290.0]
         set tile_pitch [expr {$core_height / 4}]
         set mode_tiles {0 {0 0} 1 {1 0} 2 {0 1} 3 {1 1} 4 {0 2} 5 {1 2} 6 {0 3} 7 {1 3}}
+        set tile_region_height {}
         set slope_lower_y [expr {$core_height / 2 + $halo}]
         set table_upper_y [expr {$core_height / 2 - $halo - $sram_height}]
         set table_lower_y 150.0
         set unit_regions {}
+        set spread_pins {}
         set density_regions {
             {west_column {0 0 600 1969.38}}
             {table_band {640 381.34 1424.48 713.35}}
@@ -74,8 +76,12 @@ switch -- $design {
         set core_height 1644.4
         set middle_x 740.0
         set east_x [list 1565.0]
-        set tile_pitch [expr {$core_height / 3}]
+        # a third of the height, on the manufacturing grid, since the SRAMs' pins keep their offsets
+        set tile_pitch 548.1
         set mode_tiles {0 {0 0} 1 {0 1} 2 {0 2}}
+        # the placer keeps a region's rows for its own cells, so each MAC's region is only as high as
+        # its 0.119 mm2 needs at 64% (236 um), and the rest of the tile is open to other logic
+        set tile_region_height 236.0
         # the middle column's 639 um of logic between its four banks and six halos is split by the
         # cells' area with scan twins: 0.1436 mm2 for the window table and its threshold registers,
         # 0.1280 mm2 for the divider, the slope unit and the slope banks' controller. The table band
@@ -87,19 +93,20 @@ switch -- $design {
         # column, near the ring pins, at about 60%, and the 273 raw-frame exit registers in the east
         # strip beside their pins, one to a row
         set unit_regions {
-            {ring_host {u_ring_node/* u_ring_bridge/* u_config_regs/*} {0.0 0.0 700.0 190.0}}
-            {window_table {u_window_table/*} {740.0 231.34 1524.48 569.0}}
-            {slopes {u_centroid_div/* u_slope_unit/* u_recon_ctrl/*} {740.0 1111.68 1524.48 1412.96}}
-            {raw_exit {u_raw_pipe/exit_*} {2389.48 0.0 2414.88 1644.30}}
+            {ring_host {u_ring_node.* u_ring_bridge.* u_config_regs.*} {0.0 0.0 700.0 190.0}}
+            {raw_exit {u_raw_pipe.exit_*} {2389.48 0.0 2414.88 1644.30}}
         }
+        # the 273 raw-frame outputs spread along the east edge, so that each exit register in the
+        # strip, one to a row, stands beside its pin
+        set spread_pins {{raw_out_* right 60.0 1584.0}}
         set density_regions {
             {west_column {0 0 700 1644.30}}
             {ring_host {0 0 700 190}}
             {table_band {740 231.34 1524.48 569.0}}
             {slope_band {740 1111.68 1524.48 1412.96}}
             {tile_logic_0 {1565 231.34 2349.48 508.1}}
-            {tile_logic_1 {1565 779.47 2349.48 1056.27}}
-            {tile_logic_2 {1565 1327.61 2349.48 1604.30}}
+            {tile_logic_1 {1565 779.44 2349.48 1056.2}}
+            {tile_logic_2 {1565 1327.54 2349.48 1604.30}}
             {east_strip {2389.48 0 2414.88 1644.30}}
         }
         set pin_regions {
