@@ -3,6 +3,7 @@ EQUIV_DIR ?= $(FLOW)/equiv
 EQUIV_LOG ?= $(FLOW)/logs/equiv.log
 EQUIV_HINTS ?= $(SYNTH)/stages
 EQUIV_WALL ?= 1800
+EQUIV_TOP ?= jerome_wfs
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 EQUIV_LIBS = $(EQUIV_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(EQUIV_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -20,7 +21,7 @@ equiv:
 	@rm -f $(EQUIV_DIR)/status $(EQUIV_DIR)/report.json $(EQUIV_LOG)
 
 # reference from the RTL, without the scan outputs
-	$(GATESYN) ref --top jerome_wfs $(addprefix --lib ,$(realpath $(EQUIV_LIBS))) --remove-port scan_out \
+	$(GATESYN) ref --top $(EQUIV_TOP) $(addprefix --lib ,$(realpath $(EQUIV_LIBS))) --remove-port scan_out \
 	    --threads $(TOOL_THREADS) --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL) \
 	    > $(EQUIV_DIR)/ref.log 2>&1
 
@@ -32,8 +33,8 @@ equiv:
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	    "  - ['in/net.v', 'in/ref.v.boxes']" \
-	    "verilog_design1_top: 'jerome_wfs'" \
-	    "verilog_design2_top: 'jerome_wfs'" \
+	    "verilog_design1_top: '$(EQUIV_TOP)'" \
+	    "verilog_design2_top: '$(EQUIV_TOP)'" \
 	    "liberty_files: [$(subst ' ','$(EQUIV_COMMA) ',$(patsubst %,'%',$(realpath $(EQUIV_LIBS))))]" \
 	    "mode: replace" \
 	    "golden_x: free" \

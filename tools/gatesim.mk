@@ -11,6 +11,7 @@ GATESIM_BUILD ?= $(FLOW)/gatesim
 GATESIM_THREADS ?= 4
 GATESIM_SEED ?= 1
 GATESIM_TIMEOUT ?= 900
+GATESIM_TB ?= tb
 GATESIM_SCAN_ARGS ?= +core_ns=20 +ring_ns=20
 GATESIM_RESET_ARGS ?= +core_ns=8 +ring_ns=40
 
@@ -90,7 +91,7 @@ endef
 scan-shift:
 	@mkdir -p $(GATESIM_BUILD)
 	@$(call gatesim_chains,$(GATESIM_CHAINS),$(GATESIM_BUILD)/scan_chains.svh)
-	@$(call gatesim_files,$(GATESIM_NETLIST),tb/scan_shift_tb.sv,$(GATESIM_BUILD)/scan_shift.f)
+	@$(call gatesim_files,$(GATESIM_NETLIST),$(GATESIM_TB)/scan_shift_tb.sv,$(GATESIM_BUILD)/scan_shift.f)
 	@$(call gatesim_pass,$(GATESIM_BUILD)/scan_shift.f,scan_shift_tb,$(GATESIM_BUILD)/scan_shift.log,$(GATESIM_SCAN_ARGS),SCAN PASS)
 
 # the report names the chain's first flop with Tcl escapes, which are dropped to match the netlist
@@ -109,13 +110,13 @@ scan-shift-test:
 	  END { if (name == "" || found != 1 || changed != 1) { \
 	    print "chain " chain ": first flop \"" name "\" found " found + 0 " times, SCD changed " changed + 0 " times" > "/dev/stderr"; exit 1 } }' \
 	  $(GATESIM_CHAINS) $(GATESIM_NETLIST) > $(GATESIM_BUILD)/broken_chain.v
-	@$(call gatesim_files,$(GATESIM_BUILD)/broken_chain.v,tb/scan_shift_tb.sv,$(GATESIM_BUILD)/scan_shift_test.f)
+	@$(call gatesim_files,$(GATESIM_BUILD)/broken_chain.v,$(GATESIM_TB)/scan_shift_tb.sv,$(GATESIM_BUILD)/scan_shift_test.f)
 	@$(call gatesim_fail,$(GATESIM_BUILD)/scan_shift_test.f,scan_shift_tb,$(GATESIM_BUILD)/scan_shift_test.log,$(GATESIM_SCAN_ARGS),SCAN FAIL,^chain +$(GATESIM_BROKEN_CHAIN) .*FAIL$$)
 
 # reset from unknown
 reset-x:
 	@mkdir -p $(GATESIM_BUILD)
-	@$(call gatesim_files,$(GATESIM_NETLIST),tb/reset_x_tb.sv,$(GATESIM_BUILD)/reset_x.f)
+	@$(call gatesim_files,$(GATESIM_NETLIST),$(GATESIM_TB)/reset_x_tb.sv,$(GATESIM_BUILD)/reset_x.f)
 	@$(call gatesim_pass,$(GATESIM_BUILD)/reset_x.f,reset_x_tb,$(GATESIM_BUILD)/reset_x.log,$(GATESIM_RESET_ARGS),RESET PASS)
 
 reset-x-test:
@@ -128,7 +129,7 @@ reset-x-test:
 	  END { if (found != 1 || changed != 1) { \
 	    print register ": found " found + 0 " times, RESET_B changed " changed + 0 " times" > "/dev/stderr"; exit 1 } }' \
 	  $(GATESIM_NETLIST) > $(GATESIM_BUILD)/unreset.v
-	@$(call gatesim_files,$(GATESIM_BUILD)/unreset.v,tb/reset_x_tb.sv,$(GATESIM_BUILD)/reset_x_test.f)
+	@$(call gatesim_files,$(GATESIM_BUILD)/unreset.v,$(GATESIM_TB)/reset_x_tb.sv,$(GATESIM_BUILD)/reset_x_test.f)
 	@$(call gatesim_fail,$(GATESIM_BUILD)/reset_x_test.f,reset_x_tb,$(GATESIM_BUILD)/reset_x_test.log,$(GATESIM_RESET_ARGS),RESET FAIL,^unknown $(GATESIM_UNRESET_OUTPUT) from)
 
 .DEFAULT_GOAL := $(gatesim_default_goal)
