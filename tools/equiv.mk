@@ -4,6 +4,7 @@ EQUIV_LOG ?= $(FLOW)/logs/equiv.log
 EQUIV_HINTS ?= $(SYNTH)/stages
 EQUIV_WALL ?= 1800
 EQUIV_TOP ?= jerome_wfs
+EQUIV_RTL ?= $(RTL)
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 EQUIV_LIBS = $(EQUIV_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(EQUIV_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -22,7 +23,7 @@ equiv:
 
 # reference from the RTL, without the scan outputs
 	$(GATESYN) ref --top $(EQUIV_TOP) $(addprefix --lib ,$(realpath $(EQUIV_LIBS))) --remove-port scan_out \
-	    --threads $(TOOL_THREADS) --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL) \
+	    --threads $(TOOL_THREADS) --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) \
 	    > $(EQUIV_DIR)/ref.log 2>&1
 
 # netlist without the scan outputs
