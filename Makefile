@@ -446,6 +446,44 @@ ci:
 	$(MAKE) -j3 ci-flow-checks eco1-gds eco1-bench-row0
 	$(MAKE) -j2 ci-layout eco1-verify
 
+# own checks of the derivative's layout, and their tests on damaged inputs
+M3_CONFIG := signoff/jerome_wfs_m3.toml
+M3_MAKE = $(MAKE) DESIGN=jerome_wfs_m3
+M3_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("derivative/jerome_wfs_m3.json"))["files"]))')
+M3_EQUIV = EQUIV_TOP=jerome_wfs_m3 EQUIV_RTL="$(M3_RTL)"
+M3_GATESIM = GATESIM_TB=$(M3_SRC)/tb
+
+.PHONY: m3-checks m3-check-tests m3-verify signoff-m3
+
+m3-checks: m3-gds
+	@status=0; \
+	$(M3_MAKE) check-floorplan region-density || status=1; \
+	$(M3_MAKE) check-route || status=1; \
+	$(M3_MAKE) check-top-metal || status=1; \
+	$(M3_MAKE) check-fanout FANOUT_NETLIST=$(M3)/flow/final.v || status=1; \
+	$(M3_MAKE) equiv $(M3_EQUIV) || status=1; \
+	$(M3_MAKE) scan-shift $(M3_GATESIM) || status=1; \
+	$(M3_MAKE) reset-x $(M3_GATESIM) || status=1; \
+	exit $$status
+
+m3-check-tests: m3-gds
+	$(M3_MAKE) test-checks test-route-checks
+	$(M3_MAKE) equiv-test $(M3_EQUIV)
+	$(M3_MAKE) scan-shift-test $(M3_GATESIM)
+	$(M3_MAKE) reset-x-test $(M3_GATESIM)
+
+m3-verify:
+	$(MAKE) m3-checks
+	$(MAKE) m3-check-tests
+
+# the derivative's sign-off, own checks and hand-off views, a target of its own until it first passes
+signoff-m3: m3-gds
+	@status=0; \
+	signoff run $(M3_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/m3 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) m3-verify || status=1; \
+	$(M3_MAKE) -j3 views test-view-checks || status=1; \
+	exit $$status
+
 # the whole sign-off on layouts rebuilt from this checkout, 1.0 and then the ECO that ships, then the
 # own scripts on the ECO and its hand-off views; every step runs, and the target fails if any of them
 # failed
