@@ -442,9 +442,16 @@ eco1-verify:
 # then the ECO, its layout checks beside its own checks
 ci:
 	$(MAKE) model-test
-	$(MAKE) -j2 ci-function final
-	$(MAKE) -j3 ci-flow-checks eco1-gds eco1-bench-row0
+	$(MAKE) -j3 ci-function final m3-final
+	$(MAKE) -j4 ci-flow-checks eco1-gds eco1-bench-row0 ci-m3
 	$(MAKE) -j2 ci-layout eco1-verify
+
+# the derivative: its function checks, its flow's routing and slack, its early run, floorplan check
+# and equivalence proof
+ci-m3: m3-src
+	signoff run $(M3_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/m3_function
+	$(M3_MAKE) check-route early check-floorplan
+	$(M3_MAKE) equiv $(M3_EQUIV)
 
 # own checks of the derivative's layout, and their tests on damaged inputs
 M3_CONFIG := signoff/jerome_wfs_m3.toml
@@ -453,7 +460,7 @@ M3_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("derivat
 M3_EQUIV = EQUIV_TOP=jerome_wfs_m3 EQUIV_RTL="$(M3_RTL)"
 M3_GATESIM = GATESIM_TB=$(M3_SRC)/tb
 
-.PHONY: m3-checks m3-check-tests m3-verify signoff-m3
+.PHONY: m3-checks m3-check-tests m3-verify signoff-m3 ci-m3
 
 m3-checks: m3-gds
 	@status=0; \

@@ -145,3 +145,20 @@ core reset during an access                 ERROR response, unless the access ha
 ring reset during an access                 no response; a request that the core half has taken is still made,
                                             exactly as it was sent (specification, Accesses across a reset)
 =========================================== ===================================================================
+
+Three-mode derivative
+---------------------
+
+``jerome_wfs_m3`` has the ports, ring packets, record format and address map above, with MODES = 3. Software tells it from the block by the ID word, which reads 0x4A570103. The differences are these:
+
+=============================== ===================================== =====================================
+Item                            jerome_wfs                            jerome_wfs_m3
+=============================== ===================================== =====================================
+ID word                         0x4A570108                            0x4A570103
+matrix banks (0x4000 + 512 m)   m = 0 to 7                            m = 0 to 2; m = 3 to 7 answer ERROR
+record slots (rec_data)         eight modes in bits 255:0             modes 0 to 2 in bits 95:0, bits
+                                                                      255:96 zero
+slope copies                    modes 0 to 3 and 4 to 7               modes 0 and 1, and mode 2
+=============================== ===================================== =====================================
+
+An access to matrix bank 3 to 7 changes nothing, and a write there never reaches banks 0 to 2. The record tag and the slope stream are unchanged.

@@ -264,3 +264,71 @@ Test
 ----
 
 Every flop outside the SRAMs is a scan flop in one of 16 chains: chains 0 to 14 on clk_core and chain 15 on clk_ring. No chain ends on the first stage of a synchronizer. scan_in[i] and scan_out[i] are chain i's ends; in the RTL scan_out is tied low and the chains are stitched after placement. In shift mode the clock gates pass the clock (test enable on scan_en) and test_mode bypasses the reset synchronizers.
+
+Three-mode derivative
+---------------------
+
+The derivative ``jerome_wfs_m3`` is the same RTL at MODES = 3 (the two tilts and defocus), laid out as a second flat block for chips that need only those modes. Its ports, pin edges, clocks, modes, port budgets, record format and timeline are those of ``jerome_wfs``, and its host interface is that of release 1.1. Five mode tiles and their matrix banks are absent, so seven SRAMs remain: three matrix banks, two slope banks and two window-table banks (1.051 mm2). Modes 0 to 2 behave as in the block. Matrix banks 3 to 7 answer ERROR to reads and writes, as any absent address does, and never reach another bank, because the bank field is compared with MODES rather than reduced by it. Record slots 3 to 7 (rec_data bits 96 to 255) are zero, and the ID word reads 0x4A570103. The slope copies are split as the block's: modes 0 and 1 read one, mode 2 the other.
+
+The derivative's sources are those of release 1.1 with a patch of its own, which names the top ``jerome_wfs_m3``, sets MODES = 3 and changes one thing in the ring bridge. At MODES = 3 synthesis read the bridge's address bit 2 in 17 places of the configuration registers' decode, one over the fanout limit, and it does not copy a register that is loaded across a clock crossing. The bridge therefore keeps a second copy of address bits 2 to 0 (``word``), loaded with the address, and the register read takes its word select from it. At MODES = 8 the same bit has 12 loads, so the block is unchanged.
+
+Size. The planned size is 65,000 synthesized cells. The derivative's netlist has 65,467 cells, 100.7% of the plan:
+
+=================================================== ======== ========
+Unit                                                Cells    Flops
+=================================================== ======== ========
+mode tiles, three (6,880 to 6,908 each)             20,680   2,776
+pixel lanes                                         11,529   1,888
+segmented reduction                                 8,933    719
+moment banks                                        7,177    3,288
+window table                                        4,662    1,826
+centroid divider                                    4,376    725
+configuration registers                             1,953    352
+frame control                                       1,265    531
+output stage                                        1,097    491
+ring node and bridge                                1,102    582
+slope unit and slope banks' controller              1,435    633
+raw-frame path                                      548      546
+top level and reset synchronizers                   703      4
+SRAMs                                               7
+total                                               65,467   14,361
+=================================================== ======== ========
+
+Outline. The width follows from the columns: a 700 um west column, a 40 um halo, the middle SRAM column (784.48 um), a halo, the east SRAM column and a 65 um east strip beside it, so 2415 um. By the cells' LEF areas the netlist holds 1.201 mm2 of cells, 0.208 mm2 more once the flops take their scan twins, and 1.051 mm2 of SRAMs: 2.460 mm2, which at 62% starting utilization needs 3.969 mm2 of core, 1643.3 um high at 2415 um, so 435 rows. The core is 2414.88 x 1644.30 um (3.971 mm2, 1.47:1) and the die, with the block's margins, 2435.04 x 1666.98 um (4.059 mm2).
+
+Floorplan. The columns are the block's, but the core is 325 um lower while the middle column's four banks and six halos keep 1005 um of it. The ring node, bridge and configuration registers therefore leave the middle column for the south end of the west column, the lower window-table bank stands at the south edge, and the middle column's 639 um of logic height is split between the two pairs by their cells' area. Positions are in core coordinates:
+
+================ ===================== ================================================================
+Region           Place (um)            Contents
+================ ===================== ================================================================
+west column      x 0 to 700            pixel and raw-frame entry registers at the west edge, lanes,
+                                       reduction, both accumulator banks
+ring and host    x 0 to 700, y 0 to    ring node, bridge and configuration registers (0.080 mm2), held
+                 190                   there during placement, beside the ring pins
+window tables    x 740, y 0 (MX) and   facing pair, with the threshold registers (0.144 mm2) in the
+                 609.0 (R0)            338 um between them
+slope banks      x 740, y 880.34 (MX)  facing pair, with the divider, slope unit and the banks'
+                 and 1452.96 (R0)      controller (0.128 mm2) in the 301 um between them
+mode tiles       x 1565, y 0, 548.1    three matrix banks in MX, each MAC held to the 236 um above its
+                 and 1096.2            bank's halo during placement; the record register along the
+                                       north edge
+east strip       x 2389.48 to 2414.88  the 273 raw-frame exit registers, one to a row, beside their
+                                       pins
+================ ===================== ================================================================
+
+The tile pitch, 548.1 um, is a third of the height rounded to the manufacturing grid, because the SRAMs' pins keep their offsets from its origin. The pins are on the block's edges with the derivative's stretches:
+
+=========================== ====== ================================================
+Pins                        Edge   Stretch (um along the edge, core coordinates)
+=========================== ====== ================================================
+pix_*, raw_in_*             west   whole edge
+raw_out_*                   east   60 to 1584, evenly spread (5.58 um apart)
+rec_*                       north  1565 to 2415
+slope_*                     north  740 to 1525
+ring_*                      south  40 to 640
+clk_*, rst_*                south  560 to 700
+test_mode                   south  0 to 700
+scan_*                      south  whole edge
+=========================== ====== ================================================
+
+The halos, power grid, layers, clock tree (balanced from the die centre, SRAM clock pins 0.5 ns ahead), clock gating and the 16 scan chains follow the block.

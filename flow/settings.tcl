@@ -70,7 +70,7 @@ switch -- $design {
         # the columns of the block with three tiles in one east column: a 700 um west column, a halo,
         # the middle SRAM, a halo, the east SRAM and the 65 um strip for the raw-frame exit, so
         # 2415 um. The trial netlist holds 1.201 mm2 of cells, 0.208 mm2 more as scan twins, and
-        # 1.051 mm2 of SRAMs: 2.460 mm2, which at 62% needs 3.968 mm2 of core, 1643.0 um high at
+        # 1.051 mm2 of SRAMs: 2.460 mm2, which at 62% needs 3.969 mm2 of core, 1643.3 um high at
         # 2415 um, so 435 rows (1644.30 um).
         set core_width 2415.0
         set core_height 1644.4

@@ -91,6 +91,27 @@ names = [
 ]
 reason = "the derivative reconstructs three modes, so the record's slots 3 to 7 are zero by specification"
 
+# outline fixed at the derivative's RTL freeze, from its netlist at 62% starting utilization
+[[goal]]
+figure = "core_width_um"
+min = 2414.87
+max = 2414.89
+
+[[goal]]
+figure = "core_height_um"
+min = 1644.29
+max = 1644.31
+
+[[goal]]
+figure = "die_width_um"
+min = 2435.03
+max = 2435.05
+
+[[goal]]
+figure = "die_height_um"
+min = 1666.97
+max = 1666.99
+
 # TopMetal2 is left to the chip
 [[goal]]
 figure = "wire_length_TopMetal2_um"
