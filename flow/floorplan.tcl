@@ -97,19 +97,8 @@ close $report
 # keep-outs: no rows within the halo
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# pins by interface
-foreach region $pin_regions {
-    lassign $region pattern edge stretch
-    if {$stretch ne "*"} {
-        lassign [split $stretch -] low high
-        set offset [expr {$edge in {top bottom} ? $core_x : $core_y}]
-        set stretch [format "%.2f-%.2f" [expr {$low + $offset}] [expr {$high + $offset}]]
-    }
-    set_io_pin_constraint -pin_names [get_ports $pattern] -region $edge:$stretch
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
-
-# pins that the settings spread evenly along their stretch, each facing a register of its own
+# pins that the settings spread evenly along their stretch, each facing a register of its own; the
+# others are placed around them
 set die [$block getDieArea]
 foreach spread $spread_pins {
     lassign $spread pattern edge low high
@@ -129,5 +118,17 @@ foreach spread $spread_pins {
     }
     puts "[llength $names] pins $pattern spread on the $edge edge, $step um apart"
 }
+
+# pins by interface
+foreach region $pin_regions {
+    lassign $region pattern edge stretch
+    if {$stretch ne "*"} {
+        lassign [split $stretch -] low high
+        set offset [expr {$edge in {top bottom} ? $core_x : $core_y}]
+        set stretch [format "%.2f-%.2f" [expr {$low + $offset}] [expr {$high + $offset}]]
+    }
+    set_io_pin_constraint -pin_names [get_ports $pattern] -region $edge:$stretch
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
 write_db $flow_dir/1_floorplan.odb

@@ -90,15 +90,16 @@ switch -- $design {
         set table_upper_y 609.0
         set slope_lower_y [expr {$table_upper_y + $sram_height + 2 * $halo}]
         # the ring node, bridge and configuration registers (0.080 mm2) at the south end of the west
-        # column, near the ring pins, at about 60%, and the 273 raw-frame exit registers in the east
-        # strip beside their pins, one to a row
+        # column, near the ring pins, at about 60%, and the raw-frame entry and exit registers in
+        # strips at the west and east edges
         set unit_regions {
             {ring_host {u_ring_node.* u_ring_bridge.* u_config_regs.*} {0.0 0.0 700.0 190.0}}
             {raw_exit {u_raw_pipe.exit_*} {2389.48 0.0 2414.88 1644.30}}
+            {raw_entry {u_raw_pipe.entry_*} {0.0 190.0 25.44 1644.30}}
         }
-        # the 273 raw-frame outputs spread along the east edge, so that each exit register in the
-        # strip, one to a row, stands beside its pin
-        set spread_pins {{raw_out_* right 60.0 1584.0}}
+        # the 273 raw-frame inputs and outputs spread along the west and east edges, so that each
+        # entry and exit register, one to a row in its strip, stands beside its pin
+        set spread_pins {{raw_in_* left 200.0 1584.0} {raw_out_* right 60.0 1584.0}}
         set density_regions {
             {west_column {0 0 700 1644.30}}
             {ring_host {0 0 700 190}}
@@ -107,6 +108,7 @@ switch -- $design {
             {tile_logic_0 {1565 231.34 2349.48 508.1}}
             {tile_logic_1 {1565 779.44 2349.48 1056.2}}
             {tile_logic_2 {1565 1327.54 2349.48 1604.30}}
+            {west_strip {0 190 25.44 1644.30}}
             {east_strip {2389.48 0 2414.88 1644.30}}
         }
         set pin_regions {

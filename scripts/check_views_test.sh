@@ -4,6 +4,7 @@ work=$1
 lef=$2
 def=$3
 out=${4:-build/flow/checks/views}
+design=${FLOW_DESIGN:-jerome_wfs}
 mkdir -p "$out"
 status=0
 
@@ -12,13 +13,13 @@ fresh() {
     rm -rf "$out/$1"
     mkdir -p "$out/$1"
     cp "$work"/ports_*.txt "$out/$1/"
-    cp "$lef" "$out/$1/jerome_wfs.lef"
+    cp "$lef" "$out/$1/$design.lef"
 }
 
 expect() {
     name=$1
     pattern=$2
-    if python3 scripts/check_views.py --work "$out/$name" --lef "$out/$name/jerome_wfs.lef" --def "$def" \
+    if python3 scripts/check_views.py --design "$design" --work "$out/$name" --lef "$out/$name/$design.lef" --def "$def" \
         --report "$out/$name/report.txt" > "$out/$name/log.txt" 2>&1; then
         if [ "$pattern" = pass ]; then
             echo "check_views_test: $name passes as expected"
@@ -60,17 +61,17 @@ expect garbled "unreadable line"
 
 # a pin moved by a micron in the abstract
 fresh pin
-awk '/PIN rec_ready/ { inside = 1 } inside && /^ *RECT / { $2 = $2 + 1; $4 = $4 + 1; inside = 0 } { print }' "$lef" > "$out/pin/jerome_wfs.lef"
+awk '/PIN rec_ready/ { inside = 1 } inside && /^ *RECT / { $2 = $2 + 1; $4 = $4 + 1; inside = 0 } { print }' "$lef" > "$out/pin/$design.lef"
 expect pin "FAIL: pin rec_ready"
 
 # an abstract without the Via2 obstruction
 fresh cut
-awk '/LAYER Via2 ;/ && obstruction { skip = 2 } /^  OBS/ { obstruction = 1 } skip > 0 { skip--; next } { print }' "$lef" > "$out/cut/jerome_wfs.lef"
+awk '/LAYER Via2 ;/ && obstruction { skip = 2 } /^  OBS/ { obstruction = 1 } skip > 0 { skip--; next } { print }' "$lef" > "$out/cut/$design.lef"
 expect cut "without an obstruction: \['Via2'\]"
 
 # an abstract that blocks TopMetal2
 fresh top
-awk '/^  OBS/ { print; print "    LAYER TopMetal2 ;"; print "     RECT  0 0 10 10 ;"; next } { print }' "$lef" > "$out/top/jerome_wfs.lef"
+awk '/^  OBS/ { print; print "    LAYER TopMetal2 ;"; print "     RECT  0 0 10 10 ;"; next } { print }' "$lef" > "$out/top/$design.lef"
 expect top "blocks TopMetal2"
 
 # a missing model file
