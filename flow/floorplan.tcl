@@ -67,7 +67,7 @@ make_tracks TopMetal2
 # macros: the owner's name decides the place, R0 with pins down or MX with pins up
 set slope_upper_y [expr {$core_top - $sram_height}]
 proc sram_place {name} {
-    global middle_x east_x tile_pitch slope_upper_y slope_lower_y table_upper_y table_lower_y
+    global middle_x east_x tile_pitch mode_tiles slope_upper_y slope_lower_y table_upper_y table_lower_y
     set side [expr {[string match *u_bank_even* $name] ? "upper" : "lower"}]
     if {[string match *u_recon_ctrl* $name]} {
         return [expr {$side eq "upper" ? [list $middle_x $slope_upper_y R0] : [list $middle_x $slope_lower_y MX]}]
@@ -76,7 +76,8 @@ proc sram_place {name} {
         return [expr {$side eq "upper" ? [list $middle_x $table_upper_y R0] : [list $middle_x $table_lower_y MX]}]
     }
     if {[regexp {g_mode\D*(\d+)} $name -> mode]} {
-        return [list [lindex $east_x [expr {$mode % 2}]] [expr {($mode / 2) * $tile_pitch}] MX]
+        lassign [dict get $mode_tiles $mode] column row
+        return [list [lindex $east_x $column] [expr {$row * $tile_pitch}] MX]
     }
     error "no place for SRAM $name"
 }
@@ -95,6 +96,28 @@ close $report
 
 # keep-outs: no rows within the halo
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# pins that the settings spread evenly along their stretch, each facing a register of its own; the
+# others are placed around them
+set die [$block getDieArea]
+foreach spread $spread_pins {
+    lassign $spread pattern edge low high
+    set names [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
+    set step [expr {($high - $low) / [llength $names]}]
+    set along [expr {($edge in {left right} ? $core_y : $core_x) + $low + $step / 2}]
+    foreach name $names {
+        switch -- $edge {
+            left { set location [list [expr {[$die xMin] / double($dbu)}] $along] }
+            right { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
+            bottom { set location [list $along [expr {[$die yMin] / double($dbu)}]] }
+            top { set location [list $along [expr {[$die yMax] / double($dbu)}]] }
+        }
+        set layer [expr {$edge in {left right} ? $pin_layer_horizontal : $pin_layer_vertical}]
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        set along [expr {$along + $step}]
+    }
+    puts "[llength $names] pins $pattern spread on the $edge edge, $step um apart"
+}
 
 # pins by interface
 foreach region $pin_regions {
