@@ -15,8 +15,10 @@ layout_stage = FLOW_DIR=$(FLOW) SYNTH_NETLIST=$(SYNTH)/$(DESIGN).v FLOW_HOOKS=to
 layout_stage_in = FLOW_DIR=$(1) FLOW_HOOKS=tools/layout_hooks.tcl \
 	$(LAYPNR) -exit -no_init -threads $(TOOL_THREADS) $(2) > $(3) 2>&1
 
-# $(call bench_simulate,FILE_LIST,TOP,SEED,PLUSARGS,RANDOM_START): one bench run in the simulator
-bench_simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads 4 $(if $(5),--two-state=random:$(3) --two-state-module jerome_wfs) $(4)
+# $(call bench_simulate,FILE_LIST,TOP,SEED,PLUSARGS,RANDOM_START): one bench run in the simulator; a random
+# start fills the registers of BENCH_DUT
+BENCH_DUT ?= jerome_wfs
+bench_simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads 4 $(if $(5),--two-state=random:$(3) --two-state-module $(BENCH_DUT)) $(4)
 
 # equivalence of the routed netlist and gate-level runs
 include tools/equiv.mk
