@@ -185,7 +185,7 @@ $(ECO_FLOW)/jerome_wfs.gds: $(ECO_FLOW)/final.def flow/gds.py
 # release 1.2, the three-mode derivative: the 1.1 sources in a copy with the derivative's own patch
 M3_PATCH := derivative/jerome_wfs_m3.patch
 
-.PHONY: m3-src m3-bench
+.PHONY: m3-src m3-bench m3-bench-sim
 
 m3-src: $(M3_SRC)/applied
 
@@ -204,6 +204,12 @@ $(M3_SRC)/rtl.sha: $(M3_SRC)/applied
 m3-bench: m3-src
 	ln -sfn $(CURDIR)/tests $(M3_SRC)/tests
 	$(MAKE) -C $(M3_SRC) -f tb/bench.mk bench BENCH_RTL="$(RTL)" BENCH_BUILD=build/tb
+
+# the same runs in the simulator of tools/, from the derivative's registers at random for reset_random
+m3-bench-sim: m3-src
+	ln -sfn $(CURDIR)/tests $(M3_SRC)/tests
+	$(MAKE) -C $(M3_SRC) -f tb/bench.mk -f $(CURDIR)/tools/tools.mk bench-sim BENCH_RTL="$(RTL)" \
+	    BENCH_BUILD=build/tb_sim BENCH_DUT=jerome_wfs_m3
 
 # the released layouts, rebuilt from this checkout, against the final DEFs of releases 1.0 and 1.1
 # (runs 47 and 48); the test damages one coordinate of a copy, which the comparison must find
