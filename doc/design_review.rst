@@ -103,3 +103,54 @@ The plan was reviewed against the requirements before design work, and again in 
      - Release 1.1: the held request and the held response load only on the passing edge and on the edge on which an access ends, and keep their contents through either reset. The specification gives the outcomes across each reset and the fastest clk_ring, one clk_core period (Accesses across a reset). Made as an ECO on the 1.0 layout that reconnects two clock gate enables.
      - bench runs resets (ERROR accesses, four ring phases) and fast_ring (clk_ring at 8 ns) of the ECO's patch; both fail on the 1.0 bridge (bench notes, Accesses across a reset)
      - passes: patched bench; sign-off of jerome_wfs_eco1 (runs 47 and 48)
+
+Three-mode derivative
+---------------------
+
+The plan's derivative section was reviewed against the requirements, the plan and the block's specification, interface manual and integration notes. The rows follow the block's table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 17 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - The core falls from 1969 to about 1600 um, while the middle column's four banks, halos and ring strip keep 1155 um. Split at half height, the window-table pair would get 147 um of logic, 84% full with its 1,536 threshold flops alone, against 37% in the block.
+     - high
+     - Ring node, bridge and configuration registers at the south end of the west column, held there during placement; the lower window-table bank at the south edge; the middle column's 639 um of logic split between the pairs by their cells' area, 338 um for the table pair and 301 um for the slope pair (specification, Three-mode derivative).
+     - the derivative's placed picture and density per region (``make m3-region-density``)
+     - passes: run 54, logic regions 63.5 to 67.3% against the block's 56.8 to 76.5% (runs/r14_derivative.rst)
+   * - D2
+     - Once the derivative joins ``make signoff`` and CI, its misses would leave the repository not signed off, although release 1.1 passed in run 48.
+     - medium
+     - ``make signoff-m3`` signed the derivative off on its own until it first passed, with its misses listed under its name; the README says which releases are signed off; at release 1.2 ``make signoff`` runs all three configurations.
+     - ``make signoff`` at release 1.2 from a clean checkout
+     - see the README, Release 1.2
+   * - D3
+     - The floorplan placed bank m at column m mod 2, row m div 2, so no setting gave three banks in one column, and a wrapping top would hide every tile and SRAM from the tile groups and the floorplan check.
+     - medium
+     - Each bank's tile column and row, the sizes, regions and pin stretches are settings per level, changed once in the layout scripts. The derivative's top keeps the block's instance names. The floorplan check holds every matrix bank to its tile. 1.0 and 1.1 rebuild to the final DEFs of runs 47 and 48 (``make released-defs``).
+     - the rebuild of 1.0 and 1.1 against runs 47 and 48, before the derivative's first layout and at the release; the floorplan check on the derivative
+     - passes: run 51 (clean clone, before the first layout); floorplan check on runs 52 to 54
+   * - D4
+     - At 2400 um the east region ends 10.5 um beyond the banks' halo, narrower than a scan flop, so the 273 raw-frame exit registers would sit in the bottom tile, up to 230 um from their pins.
+     - low
+     - The core keeps the block's 65 um east strip beyond the banks (2414.88 um). The exit registers are held in the strip, one to a row, and the raw_out pins are spread along the east edge to face them; the entry registers are held likewise at the west edge.
+     - raw_out slack and the exit registers' distance to their pins on the derivative's placed layout
+     - passes: run 54, exit registers a median 54 um and at most 138 um from their pins, raw_out setup slack +2.739 ns (slow) and hold +0.195 ns (fast)
+   * - D5
+     - The derivative is given the whole 3% IR-drop budget per rail with ideal supplies at its pins.
+     - low
+     - No change: the requirements give the block 3% per rail and the block is flat, so there is no lower level to share it with; the chip's own budget is outside the block. The drop is reported with the release.
+     - sign-off's ir check on the derivative
+     - reported in the README, Release 1.2
+
+Found while building the derivative
+-----------------------------------
+
+At MODES = 3 synthesis read the ring bridge's address bit 2 in 17 places of the configuration registers' decode, one over the fanout limit, and it refused to copy that register because it is loaded across the clock crossing. At MODES = 8 the same bit has 12 loads, so the block is unchanged. The derivative's patch keeps a copy of address bits 2 to 0 in the bridge for the register read (specification, Three-mode derivative). A later change to the block's decode could meet the same limit, and the block's fanout check on its synthesized netlist would show it.

@@ -61,8 +61,20 @@ foreach unit $unit_regions {
 # synthesis buffers were chosen before the cells had places; the repairs choose them anew
 remove_buffers
 
-# every port that switches gets its own buffer; the scan ports get theirs with the chains
+# every port that switches gets its own buffer; the scan ports get theirs with the chains. Where the
+# settings ask, timed placement leaves the nets from the pins to those buffers alone, so that each
+# input keeps one buffer, which then stands at its pin.
 buffer_ports
+set kept_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    if {1 ni [lmap pattern $keep_input_buffers { string match $pattern [$bterm getName] }]} continue
+    if {[string match input* [[[lindex [$net getITerms] 0] getInst] getName]]} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+    }
+}
 
 # a first placement by wire length alone gives the reset and scan-enable trees their places; the
 # timed placement then goes on from there with the trees built, so that its repairs see them.
@@ -124,5 +136,8 @@ foreach bterm [$block getBTerms] {
     incr moved
 }
 puts "input buffers at their pins: $moved"
+
+# antenna repair may still need a diode on those nets
+foreach net $kept_nets { $net setDoNotTouch 0 }
 
 write_db $flow_dir/4_place.odb

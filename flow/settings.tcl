@@ -45,6 +45,7 @@ switch -- $design {
         set table_lower_y 150.0
         set unit_regions {}
         set spread_pins {}
+        set keep_input_buffers {}
         set density_regions {
             {west_column {0 0 600 1969.38}}
             {table_band {640 381.34 1424.48 713.35}}
@@ -100,6 +101,9 @@ switch -- $design {
         # the 273 raw-frame inputs and outputs spread along the west and east edges, so that each
         # entry and exit register, one to a row in its strip, stands beside its pin
         set spread_pins {{raw_in_* left 200.0 1584.0} {raw_out_* right 60.0 1584.0}}
+        # timed placement buffered pix_tag again ahead of its input buffers, which left the chip's
+        # driver up to 0.14 pF of wire (run 54), so the data inputs keep theirs alone
+        set keep_input_buffers {pix_* raw_in_* rec_ready ring_in_* slope_ready}
         set density_regions {
             {west_column {0 0 700 1644.30}}
             {ring_host {0 0 700 190}}
