@@ -185,7 +185,7 @@ $(ECO_FLOW)/jerome_wfs.gds: $(ECO_FLOW)/final.def flow/gds.py
 # release 1.2, the three-mode derivative: the 1.1 sources in a copy with the derivative's own patch
 M3_PATCH := derivative/jerome_wfs_m3.patch
 
-.PHONY: m3-src m3-bench m3-bench-sim
+.PHONY: m3-src m3-bench m3-bench-sim m3-bench-row0
 
 m3-src: $(M3_SRC)/applied
 
@@ -204,6 +204,12 @@ $(M3_SRC)/rtl.sha: $(M3_SRC)/applied
 m3-bench: m3-src
 	ln -sfn $(CURDIR)/tests $(M3_SRC)/tests
 	$(MAKE) -C $(M3_SRC) -f tb/bench.mk bench BENCH_RTL="$(RTL)" BENCH_BUILD=build/tb
+
+# the derivative bench's row-0 set check, as for the ECO's
+m3-bench-row0: m3-src
+	ln -sfn $(CURDIR)/tests $(M3_SRC)/tests
+	$(MAKE) -C $(M3_SRC) -f tb/bench.mk bench-row0 BENCH_RTL="$(RTL)" BENCH_BUILD=build/tb
+	$(MAKE) -C $(M3_SRC) -f tb/bench.mk bench-row0-test BENCH_RTL="$(RTL)" BENCH_BUILD=build/tb
 
 # the same runs in the simulator of tools/, from the derivative's registers at random for reset_random
 m3-bench-sim: m3-src
@@ -489,24 +495,32 @@ m3-verify:
 	$(MAKE) m3-checks
 	$(MAKE) m3-check-tests
 
-# the derivative's sign-off, own checks and hand-off views, a target of its own until it first passes
+# the derivative's sign-off, own checks and hand-off views alone, as it was signed off until its
+# first pass; make signoff runs them too since release 1.2
 signoff-m3: m3-gds
 	@status=0; \
 	signoff run $(M3_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/m3 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) m3-verify || status=1; \
+	$(MAKE) m3-bench-row0 || status=1; \
 	$(M3_MAKE) -j3 views test-view-checks || status=1; \
 	exit $$status
 
-# the whole sign-off on layouts rebuilt from this checkout, 1.0 and then the ECO that ships, then the
-# own scripts on the ECO and its hand-off views; every step runs, and the target fails if any of them
-# failed
+# the whole sign-off on layouts rebuilt from this checkout: the released DEFs of 1.0 and 1.1 first,
+# then the three configurations (1.0, the ECO that ships as 1.1, and the derivative), the own scripts
+# on the ECO's and the derivative's layouts and their hand-off views; every step runs, and the target
+# fails if any of them failed
 SIGNOFF_FLAGS ?=
 
-signoff: gds eco1-gds
+signoff: gds eco1-gds m3-gds
 	@status=0; \
+	$(MAKE) released-defs released-defs-test || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco1 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(M3_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/m3 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco1-checks || status=1; \
 	$(MAKE) eco1-bench-row0 || status=1; \
 	$(MAKE) -j3 views test-view-checks || status=1; \
+	$(MAKE) m3-verify || status=1; \
+	$(MAKE) m3-bench-row0 || status=1; \
+	$(M3_MAKE) -j3 views test-view-checks || status=1; \
 	exit $$status

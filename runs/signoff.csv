@@ -33,3 +33,20 @@ jerome_wfs_eco1,setup_slack_ns,0.447518
 jerome_wfs_eco1,synth_cells,100912
 jerome_wfs_eco1,timed_endpoints,82534
 jerome_wfs_eco1,wire_length_um,8.6948e+06
+jerome_wfs_m3,bench_frame_interval_cycles,262144
+jerome_wfs_m3,bench_frames_start_ns,410665
+jerome_wfs_m3,bench_raw_latency_cycles,2
+jerome_wfs_m3,bench_record_latency_cycles,557
+jerome_wfs_m3,cell_area_um2,1.63835e+06
+jerome_wfs_m3,core_area_um2,3.97079e+06
+jerome_wfs_m3,die_area_um2,4.05916e+06
+jerome_wfs_m3,excepted_endpoints,2766
+jerome_wfs_m3,exceptions,20
+jerome_wfs_m3,hold_slack_ns,0.071347
+jerome_wfs_m3,max_delays_ns,18
+jerome_wfs_m3,period_ns,8
+jerome_wfs_m3,power_mw,53.4386
+jerome_wfs_m3,setup_slack_ns,0.552795
+jerome_wfs_m3,synth_cells,65460
+jerome_wfs_m3,timed_endpoints,61883
+jerome_wfs_m3,wire_length_um,6.16529e+06
