@@ -277,8 +277,11 @@ $(FLOW)/$(DESIGN).gds: $(FLOW)/final.def flow/gds.py
 pictures: $(FLOW)/placed.png $(FLOW)/final.png
 
 # the README's picture of the finished layout, committed
+LAYOUT_PICTURE := $(if $(filter jerome_wfs,$(DESIGN)),doc/layout.png,doc/layout_m3.png)
+
 layout-picture: $(FLOW)/final.def flow/picture.py
-	$(PYTHON_EXE) flow/picture.py --def $< --out doc/layout.png --width 800 > $(LOGS)/picture_doc.log 2>&1
+	$(PYTHON_EXE) flow/picture.py --def $< --out $(LAYOUT_PICTURE) --width $(if $(filter jerome_wfs,$(DESIGN)),800,560) \
+	    > $(LOGS)/picture_doc.log 2>&1
 
 $(FLOW)/%.png: $(FLOW)/%.def flow/picture.tcl
 	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture_$*.log 2>&1

@@ -88,7 +88,9 @@ test_mode                                       0.0219
 slope_ready (pin over the slope SRAM's halo)    0.0546
 scan_in (scan_in[5]; the other 15 below 0.03)   0.1386
 clk_core, clk_ring                              0.0413, 0.0189
-=============================================== ============== The sign-off constraints drive every input with sg13g2_buf_4 and load the outputs with 10 fF (raw_out, ring_out, scan_out) or 20 fF (rec, slope).
+=============================================== ==============
+
+The sign-off constraints drive every input with sg13g2_buf_4 and load the outputs with 10 fF (raw_out, ring_out, scan_out) or 20 fF (rec, slope).
 
 Clocks
 ------
@@ -173,3 +175,56 @@ Static IR drop              static, ideal supplies at the TopMetal1 pins
 Timing models               within 12.1 ps of the flat layout on the compared arcs, see Views
 Crosstalk                   not in the timing; the router's estimate only
 =========================== ==================================================================
+
+Three-mode derivative
+---------------------
+
+``jerome_wfs_m3`` (release 1.2) has the block's ports, edges, layers, port budgets, resets, modes and scan ports, and the interface manual's derivative section gives what the host sees. Its hand-off views are written from its own layout to build/m3/flow/views (``make DESIGN=jerome_wfs_m3 views``), with the same files and checks as the block's. The figures below are from run 55 and the views of its layout.
+
+The die is 2435.04 x 1666.98 um (4.059 mm2) and the core 2414.88 x 1644.30 um (3.971 mm2), long side west to east. The pins are the block's 0.2 x 0.72 um rectangles at the die edge, on Metal3 at the west and east edges and on Metal2 at the north and south edges. The ranges are positions along the edge in the final DEF, from the die's south-west corner:
+
+====== ================================= ===== ========================
+Edge   Ports                             Pins  Range (um)
+====== ================================= ===== ========================
+west   pix_data, pix_valid, pix_sof      258   y 97.4 to 997.9
+west   pix_tag                           16    y 1533.8 to 1627.1
+west   raw_in_data, raw_in_valid         273   y 213.8 to 1592.6, about
+                                                 5.07 um apart
+east   raw_out_data, raw_out_valid       273   y 74.3 to 1592.6, about
+                                                 5.58 um apart
+north  slope_data, slope_valid,          67    x 1369.0 to 1535.0
+       slope_last, slope_ready
+north  rec_data, rec_valid, rec_ready    274   x 1592.6 to 2305.0
+south  ring_in_*, ring_out_*             66    x 587.5 to 649.9
+south  clk_core, clk_ring, rst_core_n,   5     x 650.9 to 709.4
+       rst_ring_n, test_mode
+south  scan_out, scan_en                 17    x 1298.9 to 1365.1
+south  scan_in                           16    x 1.9 to 2432.6
+====== ================================= ===== ========================
+
+The raw-frame pins are spread along their edges because each of the 273 entry and exit registers stands beside its pin, one to a row, in a strip at the edge. Every data input drives one buffer at its pin. The largest pin capacitances at the slow corner, from the timing model:
+
+=============================================== ==============
+Inputs                                          Largest (pF)
+=============================================== ==============
+pix_*, raw_in_*, ring_in_*, rst_*, scan_in      0.0071
+rec_ready                                       0.0119
+slope_ready                                     0.0275
+scan_en                                         0.0541
+test_mode (no buffer, held by case analysis)    0.2038
+clk_core, clk_ring                              0.0490, 0.0782
+=============================================== ==============
+
+The clock latencies follow the block's definitions (Clocks): sign-off's registers' mean, and the spread and SRAM pins from ``make DESIGN=jerome_wfs_m3 clock-report`` with the hand-off parasitics. clk_core reaches 13,937 registers and the seven SRAMs, clk_ring 424 registers.
+
+========= ======== ============ ============ =================
+Clock     Corner   Registers,   Registers,   SRAM clock pins,
+                   mean (ns)    spread (ns)  mean (ns)
+========= ======== ============ ============ =================
+clk_core  slow     2.551        0.211        2.106 (late)
+clk_core  fast     1.090        0.092        0.817 (early)
+clk_ring  slow     1.026        0.035        --
+clk_ring  fast     0.437        0.022        --
+========= ======== ============ ============ =================
+
+The 16 scan chains hold 424 to 930 flops each (chain 15 on clk_ring). Power on the workload at 125 MHz is 53.4 mW, of which the clock takes 12.5 mW. The static IR drop is 0.070% on VDD and 0.040% on VSS, with ideal supplies at the 43 TopMetal1 pin shapes of each net, as for the block.
