@@ -124,7 +124,7 @@ The plan's derivative section was reviewed against the requirements, the plan an
      - high
      - Ring node, bridge and configuration registers at the south end of the west column, held there during placement; the lower window-table bank at the south edge; the middle column's 639 um of logic split between the pairs by their cells' area, 338 um for the table pair and 301 um for the slope pair (specification, Three-mode derivative).
      - the derivative's placed picture and density per region (``make m3-region-density``)
-     - passes: run 54, logic regions 63.5 to 67.3% against the block's 56.8 to 76.5% (runs/r14_derivative.rst)
+     - passes: run 55, logic regions 63.5 to 67.3% against the block's 56.8 to 76.5% (runs/r14_derivative.rst)
    * - D2
      - Once the derivative joins ``make signoff`` and CI, its misses would leave the repository not signed off, although release 1.1 passed in run 48.
      - medium
@@ -136,13 +136,13 @@ The plan's derivative section was reviewed against the requirements, the plan an
      - medium
      - Each bank's tile column and row, the sizes, regions and pin stretches are settings per level, changed once in the layout scripts. The derivative's top keeps the block's instance names. The floorplan check holds every matrix bank to its tile. 1.0 and 1.1 rebuild to the final DEFs of runs 47 and 48 (``make released-defs``).
      - the rebuild of 1.0 and 1.1 against runs 47 and 48, before the derivative's first layout and at the release; the floorplan check on the derivative
-     - passes: run 51 (clean clone, before the first layout); floorplan check on runs 52 to 54
+     - passes: run 51 (clean clone, before the first layout) and run 57 (the release run); floorplan check on runs 52 to 55 and 57
    * - D4
      - At 2400 um the east region ends 10.5 um beyond the banks' halo, narrower than a scan flop, so the 273 raw-frame exit registers would sit in the bottom tile, up to 230 um from their pins.
      - low
      - The core keeps the block's 65 um east strip beyond the banks (2414.88 um). The exit registers are held in the strip, one to a row, and the raw_out pins are spread along the east edge to face them; the entry registers are held likewise at the west edge.
      - raw_out slack and the exit registers' distance to their pins on the derivative's placed layout
-     - passes: run 54, exit registers a median 54 um and at most 138 um from their pins, raw_out setup slack +2.739 ns (slow) and hold +0.195 ns (fast)
+     - passes: run 55, exit registers a median 55 um and at most 135 um from their pins (2.16 mm in the block), raw_out setup slack at least +2.865 ns (slow) and hold +0.257 ns (fast), on the hand-off parasitics
    * - D5
      - The derivative is given the whole 3% IR-drop budget per rail with ideal supplies at its pins.
      - low

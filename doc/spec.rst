@@ -301,8 +301,10 @@ Floorplan. The columns are the block's, but the core is 325 um lower while the m
 ================ ===================== ================================================================
 Region           Place (um)            Contents
 ================ ===================== ================================================================
-west column      x 0 to 700            pixel and raw-frame entry registers at the west edge, lanes,
-                                       reduction, both accumulator banks
+west column      x 0 to 700            pixel entry registers at the west edge, lanes, reduction,
+                                       both accumulator banks
+west strip       x 0 to 25.44, y 190   the 273 raw-frame entry registers, one to a row, beside their
+                 to 1644.30            pins
 ring and host    x 0 to 700, y 0 to    ring node, bridge and configuration registers (0.080 mm2), held
                  190                   there during placement, beside the ring pins
 window tables    x 740, y 0 (MX) and   facing pair, with the threshold registers (0.144 mm2) in the
@@ -321,7 +323,8 @@ The tile pitch, 548.1 um, is a third of the height rounded to the manufacturing 
 =========================== ====== ================================================
 Pins                        Edge   Stretch (um along the edge, core coordinates)
 =========================== ====== ================================================
-pix_*, raw_in_*             west   whole edge
+raw_in_*                    west   200 to 1584, evenly spread (5.07 um apart)
+pix_*                       west   around the raw_in pins
 raw_out_*                   east   60 to 1584, evenly spread (5.58 um apart)
 rec_*                       north  1565 to 2415
 slope_*                     north  740 to 1525
@@ -331,4 +334,4 @@ test_mode                   south  0 to 700
 scan_*                      south  whole edge
 =========================== ====== ================================================
 
-The halos, power grid, layers, clock tree (balanced from the die centre, SRAM clock pins 0.5 ns ahead), clock gating and the 16 scan chains follow the block.
+Each data input keeps the one buffer that stands at its pin: timed placement is not allowed to buffer the net between them again. The halos, power grid, layers, clock tree (balanced from the die centre, SRAM clock pins 0.5 ns ahead), clock gating and the 16 scan chains follow the block.
