@@ -214,7 +214,7 @@ m3-bench-row0: m3-src
 # the same runs in the simulator of tools/, from the derivative's registers at random for reset_random
 m3-bench-sim: m3-src
 	ln -sfn $(CURDIR)/tests $(M3_SRC)/tests
-	$(MAKE) -C $(M3_SRC) -f tb/bench.mk -f $(CURDIR)/tools/tools.mk bench-sim BENCH_RTL="$(RTL)" \
+	$(MAKE) -C $(M3_SRC) -I $(CURDIR) -f tb/bench.mk -f $(CURDIR)/tools/tools.mk bench-sim BENCH_RTL="$(RTL)" \
 	    BENCH_BUILD=build/tb_sim BENCH_DUT=jerome_wfs_m3
 
 # the released layouts, rebuilt from this checkout, against the final DEFs of releases 1.0 and 1.1
