@@ -62,4 +62,14 @@ Run  Commit            What                                            Stage rea
                                                                        configurations
 49   bd6b308           CI script on a clean clone of 1ac97a4           CI, pass in 13 minutes            +0.448 sign-off (ECO)        0              +0.068     none      0           r13_release_1_1.rst
 50   bd6b308           the kit's extra DRC rules on the ECO's GDS      DRC, pass in 92 minutes           n/a                          n/a            n/a        n/a       0           r13_release_1_1.rst
+51   8895026           1.0 and 1.1 rebuilt on a clean clone, before    released DEFs equal runs 47, 48   n/a                          n/a            n/a        n/a       n/a         r14_derivative.rst
+                       the derivative's layout
+52   079b1cc           derivative: first layout, trial netlist, layout sign-off, 19 checks pass;         +0.684 sign-off              0              +0.066     none      0           r14_derivative.rst
+                       and timing sign-off with extra DRC rules        structure and goals fail
+53   3827eca           derivative: the bridge's fanout fix             GDS                               +0.706 flow                  0              +0.092     none      0           r14_derivative.rst
+54   8180044           derivative: raw-frame registers at the edges    layout sign-off, 19 checks pass   +0.669 sign-off              0              +0.076     none      n/a         r14_derivative.rst
+55   5b4e632           derivative: input buffers kept, frozen layout;  sign-off, 28 checks pass, all     +0.553 sign-off              0              +0.071     none      n/a         r14_derivative.rst
+                       every check but DRC, recorded                   but DRC
+56   5b4e632           derivative: DRC with the extra rules on run     DRC, pass in 58 minutes           n/a                          n/a            n/a        n/a       0           r14_derivative.rst
+                       55's GDS
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================

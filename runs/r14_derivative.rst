@@ -68,7 +68,7 @@ The remaining path is an event flag for the REC_DROPS counter: rec_ready enters 
 Sign-off
 --------
 
-Run 52 ran every layout and timing check on the first layout, with the kit's extra DRC rules (64 minutes). It passed all but two: structure found the record's slots 3 to 7 (160 bits) constant, which the specification asks for and the configuration now lists under [[allow]], and goals had no bench figures, since the bench was not run. DRC found no marker in any rule set. Run 54 repeated the layout and timing checks on the fourth layout and passed all 19 that ran. Run 55 ran every check but DRC on the layout that was frozen, with the derivative's bench and cases, and recorded its figures (``--record``): 28 passed, frozen, rebuilt, levels and faults not applicable. Run 56 ran DRC alone on the same GDS with the extra rules.
+Run 52 ran every layout and timing check on the first layout, with the kit's extra DRC rules (64 minutes). It passed all but two: structure found the record's slots 3 to 7 (160 bits) constant, which the specification asks for and the configuration now lists under [[allow]], and goals had no bench figures, since the bench was not run. DRC found no marker in any rule set. Run 54 repeated the layout and timing checks on the fourth layout and passed all 19 that ran. Run 55 ran every check but DRC on the layout that was frozen, with the derivative's bench and cases, and recorded its figures (``--record``): 28 passed, frozen, rebuilt, levels and faults not applicable. Run 56 ran DRC alone on the same GDS with the kit's extra rules, which the release bars leave out at this size: it passed in 58 minutes with no marker (the density rules are not run, as for the block).
 
 ======================== ============== ============== ==============
 Run 55 (ns)              slow, 125 C    typical, 25 C  fast, -40 C
