@@ -72,4 +72,8 @@ Run  Commit            What                                            Stage rea
                        every check but DRC, recorded                   but DRC
 56   5b4e632           derivative: DRC with the extra rules on run     DRC, pass in 58 minutes           n/a                          n/a            n/a        n/a       0           r14_derivative.rst
                        55's GDS
+57   5b4e632           make signoff --release, clean clone of c3524d7  sign-off, PASS on all three       +0.553 sign-off (m3)         0              +0.071     none      0           r14_derivative.rst
+                                                                       configurations in 127 minutes
+58   5b4e632           CI script on a clean clone of c3524d7, with     CI, pass in 18 minutes            +0.718 flow (m3)             0              +0.076     none      0           r14_derivative.rst
+                       the derivative
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================

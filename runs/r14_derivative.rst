@@ -1,5 +1,5 @@
-Runs 51 to 56: the three-mode derivative
-========================================
+Runs 51 to 58: the three-mode derivative and release 1.2
+=========================================================
 
 Release 1.2 adds ``jerome_wfs_m3``, the RTL of release 1.1 at MODES = 3 under its own top, laid out as a second flat block. The layout scripts now take each level's sizes, macro places, tile columns and rows, unit regions and pin stretches from settings per design (flow/settings.tcl), and ``make DESIGN=jerome_wfs_m3`` builds the derivative in build/m3 with the same stages.
 
@@ -82,3 +82,16 @@ shift hold               +0.228         +0.130         +0.071
 Register clock skew 0.201 ns, port-register skew 0.104 ns, worst clock slew 65.3 ps, power 53.4 mW on the workload (clock 12.5 mW), static IR drop 0.070% on VDD and 0.040% on VSS, record latency 557 cycles, raw-frame latency 2, frame interval 262,144, mutants 29 of 30 and 18 of 20 in control logic, line and branch coverage 100%. On this layout the floorplan and scan check, the routing check and the hand-off views with their check passed; the other own scripts ran on it in the release run.
 
 Not checked here: the kit's density rules, crosstalk, and a capture mode with test_mode high. test_mode has no buffer (it is held by case analysis, which the port buffering leaves alone) and presents 0.20 pF.
+
+Release 1.2
+-----------
+
+Run 57 is the release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit c3524d7 with an empty build folder, beside the project's checkout so that the lock was compared. It took 127 minutes on the machine that also ran run 56 and, for its first 18 minutes, run 58. ``make released-defs`` found the rebuilt 1.0 and 1.1 final DEFs equal to those of runs 47 and 48, and its test failed a DEF with one coordinate changed. The three sign-offs ended::
+
+    SIGNOFF PASS jerome_wfs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jerome_wfs_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS jerome_wfs_m3: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The derivative's final DEF is the same file as in runs 55 and 58, and its figures are those of run 55 above; its record check found all 17 recorded figures as recorded. Its DRC ran 590 rules with no marker, and LVS found no fault. Then the own scripts passed on the derivative's layout, each test failing on its damaged input as it must: the floorplan and scan check (16 chains of 424 to 930 flops, every bank on its tile), routing, TopMetal2, fanout (16 loads at most on the final netlist), the equivalence proof (EQUIVALENT with a checked certificate), the scan shift through all 16 chains, the reset from unknown, the row-0 set check and the hand-off views with their check. The ECO's own checks and views passed as in run 48.
+
+Run 58 ran ``.ci/run`` on a clean clone of commit c3524d7 with an empty HOME and build folder, beside run 57 and run 56, and passed in 18 minutes. The derivative's part (``make ci-m3``) ran its lock, design, bench, coverage and mutant checks, its flow through detailed routing with the routing check, its early run, its floorplan check and its equivalence proof.
