@@ -76,4 +76,6 @@ Run  Commit            What                                            Stage rea
                                                                        configurations in 127 minutes
 58   5b4e632           CI script on a clean clone of c3524d7, with     CI, pass in 18 minutes            +0.718 flow (m3)             0              +0.076     none      0           r14_derivative.rst
                        the derivative
+59   5b4e632           CI script on a clean clone of f47945f, which    CI, pass in 14 minutes            +0.718 flow (m3)             0              +0.076     none      0           r14_derivative.rst
+                       records run 57
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================

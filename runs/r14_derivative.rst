@@ -1,4 +1,4 @@
-Runs 51 to 58: the three-mode derivative and release 1.2
+Runs 51 to 59: the three-mode derivative and release 1.2
 =========================================================
 
 Release 1.2 adds ``jerome_wfs_m3``, the RTL of release 1.1 at MODES = 3 under its own top, laid out as a second flat block. The layout scripts now take each level's sizes, macro places, tile columns and rows, unit regions and pin stretches from settings per design (flow/settings.tcl), and ``make DESIGN=jerome_wfs_m3`` builds the derivative in build/m3 with the same stages.
@@ -95,3 +95,5 @@ Run 57 is the release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean c
 The derivative's final DEF is the same file as in runs 55 and 58, and its figures are those of run 55 above; its record check found all 17 recorded figures as recorded. Its DRC ran 590 rules with no marker, and LVS found no fault. Then the own scripts passed on the derivative's layout, each test failing on its damaged input as it must: the floorplan and scan check (16 chains of 424 to 930 flops, every bank on its tile), routing, TopMetal2, fanout (16 loads at most on the final netlist), the equivalence proof (EQUIVALENT with a checked certificate), the scan shift through all 16 chains, the reset from unknown, the row-0 set check and the hand-off views with their check. The ECO's own checks and views passed as in run 48.
 
 Run 58 ran ``.ci/run`` on a clean clone of commit c3524d7 with an empty HOME and build folder, beside run 57 and run 56, and passed in 18 minutes. The derivative's part (``make ci-m3``) ran its lock, design, bench, coverage and mutant checks, its flow through detailed routing with the routing check, its early run, its floorplan check and its equivalence proof.
+
+Run 59 ran the same script on a clean clone of commit f47945f, which records run 57, alone on the machine, and passed in 14 minutes.
