@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Hold the routed layout to the router's own results: no DRC marker, no unrouted net and no
-negative slack in the flow's final timing, unless signoff/pending lists the item."""
+negative slack in the flow's final timing, unless tb/pending lists the item."""
 
 import argparse
 import re
@@ -53,7 +53,7 @@ def final_slack(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("flow_dir", type=Path)
-    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--pending", type=Path, default=Path("tb/pending"))
     args = parser.parse_args()
     reports = args.flow_dir / "reports"
     pending = pending_keys(args.pending)

@@ -101,3 +101,8 @@ max = 262144
 [[goal]]
 figure = "macro_area_um2"
 min = 1050000
+
+[[goal]]
+figure = "die_area_um2"
+min = 4055000
+max = 4065000
