@@ -8,7 +8,7 @@ TOOL_THREADS ?= 8
 synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(3) > $(1)/log.txt 2>&1
 
 # $(call layout_stage,SCRIPT,LOG); the stage reads and writes in $(FLOW)
-layout_stage = FLOW_DIR=$(FLOW) SYNTH_NETLIST=$(SYNTH)/$(DESIGN).v FLOW_HOOKS=tools/layout_hooks.tcl \
+layout_stage = FLOW_DIR=$(FLOW) SYNTH_NETLIST=$(SYNTH)/$(TOP).v FLOW_HOOKS=tools/layout_hooks.tcl \
 	$(LAYPNR) -exit -no_init -threads $(TOOL_THREADS) $(1) > $(2) 2>&1
 
 # $(call layout_stage_in,DIR,SCRIPT,LOG); the same for a stage that writes in another folder
