@@ -1,22 +1,36 @@
 include tools/tools.mk
 
-# the level that the synthesis, layout and view targets build: the block, or with
-# DESIGN=jerome_wfs_m3 the three-mode derivative, from its own copy of the sources (m3-src)
+# the level that the synthesis, layout and view targets build: the block; with DESIGN=jerome_wfs_m3
+# the three-mode derivative, and with DESIGN=jerome_wfs_143 the 143 MHz speed grade, each from its
+# own copy of the sources (m3-src, speed-src). The speed grade keeps the block's module name.
 DESIGN ?= jerome_wfs
 M3 := build/m3
 M3_SRC := $(M3)/src
+SPEED := build/jerome_wfs_143
+SPEED_SRC := $(SPEED)/src
 ifeq ($(DESIGN),jerome_wfs_m3)
 BUILD := $(M3)
 DESCRIPTION := derivative/jerome_wfs_m3.json
 MODES := 3
+TOP := jerome_wfs_m3
+FUNC_SDC := constraints/jerome_wfs_func.sdc
 SOURCES_READY := $(M3_SRC)/rtl.sha
+else ifeq ($(DESIGN),jerome_wfs_143)
+BUILD := $(SPEED)
+DESCRIPTION := speedgrade/jerome_wfs_143.json
+MODES := 8
+TOP := jerome_wfs
+FUNC_SDC := constraints/jerome_wfs_143_func.sdc
+SOURCES_READY := $(SPEED_SRC)/rtl.sha
 else ifeq ($(DESIGN),jerome_wfs)
 BUILD := build
 DESCRIPTION := design.json
 MODES := 8
+TOP := jerome_wfs
+FUNC_SDC := constraints/jerome_wfs_func.sdc
 SOURCES_READY :=
 else
-$(error DESIGN is jerome_wfs or jerome_wfs_m3)
+$(error DESIGN is jerome_wfs, jerome_wfs_m3 or jerome_wfs_143)
 endif
 
 # the layout scripts take the level's settings from this
@@ -28,7 +42,7 @@ STAMPS := $(FLOW)/stamps
 LOGS := $(FLOW)/logs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESCRIPTION)"))["files"]))')
-SDC := constraints/jerome_wfs_func.sdc constraints/jerome_wfs_shift.sdc
+SDC := $(FUNC_SDC) constraints/jerome_wfs_shift.sdc
 SETTINGS := flow/settings.tcl tools/layout_hooks.tcl
 
 .PHONY: all eco views test-view-checks clock-report layout-picture check-floorplan check-fanout check-route check-top-metal test-checks test-route-checks synth floorplan scan pdn place stitch placed cts grt route final gds pictures early clean-flow FORCE
@@ -45,14 +59,14 @@ define stamp
 endef
 
 # synthesis
-synth: $(SYNTH)/$(DESIGN).v
+synth: $(SYNTH)/$(TOP).v
 
-$(STAMPS)/synth.sha: tools/synth.tcl constraints/jerome_wfs_func.sdc $(SOURCES_READY) $(DESIGN_RTL) FORCE
+$(STAMPS)/synth.sha: tools/synth.tcl $(FUNC_SDC) $(SOURCES_READY) $(DESIGN_RTL) FORCE
 	$(stamp)
 
-$(SYNTH)/$(DESIGN).v: $(STAMPS)/synth.sha
+$(SYNTH)/$(TOP).v: $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH)
-	$(call synthesize,$(SYNTH),constraints/jerome_wfs_func.sdc,$(DESIGN) $(MODES) $(DESIGN_RTL))
+	$(call synthesize,$(SYNTH),$(FUNC_SDC),$(TOP) $(MODES) $(DESIGN_RTL))
 
 # layout stages, each from the database of the one before
 floorplan: $(FLOW)/1_floorplan.odb
@@ -62,7 +76,7 @@ place: $(FLOW)/4_place.odb
 stitch: $(FLOW)/5_stitch.odb
 placed: $(FLOW)/placed.def
 
-$(STAMPS)/floorplan.sha: flow/floorplan.tcl $(SETTINGS) $(SDC) $(SYNTH)/$(DESIGN).v FORCE
+$(STAMPS)/floorplan.sha: flow/floorplan.tcl $(SETTINGS) $(SDC) $(SYNTH)/$(TOP).v FORCE
 	$(stamp)
 $(FLOW)/1_floorplan.odb: $(STAMPS)/floorplan.sha
 	@mkdir -p $(LOGS)
@@ -233,13 +247,13 @@ released-defs-test: $(FLOW)/final.def
 	else echo "released-defs-test: pass, the damaged DEF did not match"; fi
 
 # cells of the synthesized netlist by unit, against the level's planned count
-PLANNED_CELLS := $(if $(filter jerome_wfs,$(DESIGN)),102000,65000)
+PLANNED_CELLS := $(if $(filter jerome_wfs_m3,$(DESIGN)),65000,$(if $(filter jerome_wfs_143,$(DESIGN)),104000,102000))
 CELL_LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 .PHONY: cells-by-unit region-density
 
-cells-by-unit: $(SYNTH)/$(DESIGN).v scripts/cells_by_unit.py
+cells-by-unit: $(SYNTH)/$(TOP).v scripts/cells_by_unit.py
 	python3 scripts/cells_by_unit.py $< $(CELL_LEFS) --planned $(PLANNED_CELLS) --report $(SYNTH)/cells_by_unit.txt
 
 # cell area over row area in each region of the level's settings, after placement
@@ -250,6 +264,39 @@ region-density: $(FLOW)/placed.def scripts/region_density.py
 # any flow or check target on the derivative, such as m3-gds or m3-check-floorplan
 m3-%: m3-src
 	$(MAKE) DESIGN=jerome_wfs_m3 $*
+
+# release 1.3, the 143 MHz speed grade: the 1.1 sources in a copy with the speed grade's own patch,
+# which changes no bench file, under the block's module name
+SPEED_PATCH := speedgrade/jerome_wfs_143.patch
+
+.PHONY: speed-src
+
+speed-src: $(SPEED_SRC)/applied
+
+$(SPEED)/stamps/src.sha: $(ECO_PATCH) $(SPEED_PATCH) $(RTL) $(wildcard tb/*) FORCE
+	$(stamp)
+$(SPEED_SRC)/applied: $(SPEED)/stamps/src.sha
+	rm -rf $(SPEED_SRC)
+	mkdir -p $(SPEED_SRC)
+	cp -r rtl tb $(SPEED_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(SPEED_SRC) < $(ECO_PATCH) > $(SPEED)/patch.log
+	if [ -s $(SPEED_PATCH) ]; then patch -p1 --no-backup-if-mismatch -d $(SPEED_SRC) < $(SPEED_PATCH) >> $(SPEED)/patch.log; fi
+	cd $(SPEED_SRC) && sha256sum rtl/* > rtl.sha && sha256sum tb/* > applied
+
+$(SPEED_SRC)/rtl.sha: $(SPEED_SRC)/applied
+
+# the bench of release 1.1 on the speed grade's sources at 7.0 ns
+SPEED_RTL = $(shell python3 -c 'import json; print(" ".join(f.split("/src/", 1)[1] for f in json.load(open("speedgrade/jerome_wfs_143.json"))["files"]))')
+
+.PHONY: speed-bench
+
+speed-bench: speed-src
+	ln -sfn $(CURDIR)/tests $(SPEED_SRC)/tests
+	$(MAKE) -C $(SPEED_SRC) -f tb/bench.mk bench BENCH_RTL="$(SPEED_RTL)" BENCH_BUILD=build/tb BENCH_PERIOD_NS=7.0
+
+# any flow or check target on the speed grade, such as speed-gds or speed-check-floorplan
+speed-%: speed-src
+	$(MAKE) DESIGN=jerome_wfs_143 $*
 
 # the comparison must find no changed cone between the 1.0 netlists and fail
 eco-cones-test: $(FLOW)/final.def
@@ -277,10 +324,10 @@ $(FLOW)/$(DESIGN).gds: $(FLOW)/final.def flow/gds.py
 pictures: $(FLOW)/placed.png $(FLOW)/final.png
 
 # the README's picture of the finished layout, committed
-LAYOUT_PICTURE := $(if $(filter jerome_wfs,$(DESIGN)),doc/layout.png,doc/layout_m3.png)
+LAYOUT_PICTURE := $(if $(filter jerome_wfs_m3,$(DESIGN)),doc/layout_m3.png,$(if $(filter jerome_wfs_143,$(DESIGN)),doc/layout_143.png,doc/layout.png))
 
 layout-picture: $(FLOW)/final.def flow/picture.py
-	$(PYTHON_EXE) flow/picture.py --def $< --out $(LAYOUT_PICTURE) --width $(if $(filter jerome_wfs,$(DESIGN)),800,560) \
+	$(PYTHON_EXE) flow/picture.py --def $< --out $(LAYOUT_PICTURE) --width $(if $(filter jerome_wfs_m3,$(DESIGN)),560,800) \
 	    > $(LOGS)/picture_doc.log 2>&1
 
 $(FLOW)/%.png: $(FLOW)/%.def flow/picture.tcl
@@ -298,7 +345,7 @@ FANOUT_LIBS := --liberty $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 check-floorplan: $(FLOW)/placed.def
 	FLOW_DIR=$(FLOW) FLOW_DESIGN=$(DESIGN) python3 scripts/check_floorplan.py $(FLOW)/placed.def
 
-FANOUT_NETLIST ?= $(SYNTH)/$(DESIGN).v
+FANOUT_NETLIST ?= $(SYNTH)/$(TOP).v
 
 check-fanout: $(FANOUT_NETLIST)
 	@mkdir -p $(FLOW)/reports
@@ -315,7 +362,7 @@ check-route: $(FLOW)/final.def
 	python3 scripts/check_route.py $(FLOW)
 
 check-top-metal: $(FLOW)/$(DESIGN).gds
-	$(PYTHON_EXE) scripts/check_top_metal.py $(FLOW)/$(DESIGN).gds --top $(DESIGN)
+	$(PYTHON_EXE) scripts/check_top_metal.py $(FLOW)/$(DESIGN).gds --top $(TOP)
 
 test-route-checks: $(FLOW)/final.def
 	@mkdir -p $(FLOW)/checks
@@ -355,7 +402,7 @@ $(VIEWS)/$(DESIGN)_%.spef: $(VIEW_FLOW)/final.def flow/extract.tcl flow/settings
 	@mkdir -p $(VIEWS) $(VIEW_LOGS)
 	FLOW_DIR=$(VIEW_FLOW) VIEW_CORNER=$* VIEW_DIR=$(VIEWS) openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $(VIEW_LOGS)/views_extract_$*.log 2>&1
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef flow/views.tcl $(SETTINGS) constraints/jerome_wfs_func.sdc
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef flow/views.tcl $(SETTINGS) $(FUNC_SDC)
 	@mkdir -p $(VIEW_WORK)
 	VIEW_STEP=model VIEW_CORNER=$* VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) $(call layout_stage_in,$(VIEW_FLOW),flow/views.tcl,$(VIEW_LOGS)/views_model_$*.log)
 
@@ -457,8 +504,8 @@ eco1-verify:
 # then the ECO, its layout checks beside its own checks
 ci:
 	$(MAKE) model-test
-	$(MAKE) -j3 ci-function final m3-final
-	$(MAKE) -j4 ci-flow-checks eco1-gds eco1-bench-row0 ci-m3
+	$(MAKE) -j4 ci-function final m3-final speed-final
+	$(MAKE) -j4 ci-flow-checks eco1-gds eco1-bench-row0 ci-m3 ci-speed
 	$(MAKE) -j2 ci-layout eco1-verify
 
 # the derivative: its function checks, its flow's routing and slack, its early run, floorplan check
@@ -506,6 +553,69 @@ signoff-m3: m3-gds
 	$(MAKE) m3-verify || status=1; \
 	$(MAKE) m3-bench-row0 || status=1; \
 	$(M3_MAKE) -j3 views test-view-checks || status=1; \
+	exit $$status
+
+# the speed grade: its function checks, its flow's routing and slack, its early run, floorplan check
+# and equivalence proof
+SPEED_CONFIG := signoff/jerome_wfs_143.toml
+SPEED_MAKE = $(MAKE) DESIGN=jerome_wfs_143
+SPEED_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("speedgrade/jerome_wfs_143.json"))["files"]))')
+SPEED_EQUIV = EQUIV_RTL="$(SPEED_FILES)"
+SPEED_GATESIM = GATESIM_TB=$(SPEED_SRC)/tb
+SPEED_PINS := speedgrade/jerome_wfs_143_pins.txt
+
+.PHONY: ci-speed speed-checks speed-check-tests speed-verify signoff-speed check-pins test-pin-checks speed-pins-source
+
+ci-speed: speed-src
+	signoff run $(SPEED_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/speed_function
+	$(SPEED_MAKE) check-route early check-floorplan check-pins
+	$(SPEED_MAKE) equiv $(SPEED_EQUIV)
+
+# the speed grade's pins against the table of release 1.1's pins, and the table against the 1.1 layout
+# that make rebuilds; the test moves one pin of a copy, which the comparison must find
+check-pins: $(FLOW)/final.def scripts/pins_from_def.py
+	python3 scripts/pins_from_def.py $(FLOW)/final.def --check $(SPEED_PINS)
+
+speed-pins-source: $(ECO_FLOW)/final.def
+	python3 scripts/pins_from_def.py $(ECO_FLOW)/final.def --check $(SPEED_PINS)
+
+test-pin-checks: $(FLOW)/final.def
+	@mkdir -p $(FLOW)/checks/pins
+	sed '0,/^- raw_out_data\[0\] /{/^- raw_out_data\[0\] /s/PLACED ( \([0-9]*\) \([0-9]*\) )/PLACED ( \1 1\2 )/}' $(FLOW)/final.def > $(FLOW)/checks/pins/moved.def
+	@if python3 scripts/pins_from_def.py $(FLOW)/checks/pins/moved.def --check $(SPEED_PINS) > $(FLOW)/checks/pins/log.txt 2>&1; then \
+	    echo "test-pin-checks: FAIL, a moved pin passed"; exit 1; \
+	elif grep -q '1 moved' $(FLOW)/checks/pins/log.txt; then echo "test-pin-checks: pass, the moved pin was found"; \
+	else echo "test-pin-checks: FAIL, see $(FLOW)/checks/pins/log.txt"; exit 1; fi
+
+# own checks of the speed grade's layout, and their tests on damaged inputs
+speed-checks: speed-gds
+	@status=0; \
+	$(SPEED_MAKE) check-floorplan region-density check-pins || status=1; \
+	$(MAKE) speed-pins-source || status=1; \
+	$(SPEED_MAKE) check-route || status=1; \
+	$(SPEED_MAKE) check-top-metal || status=1; \
+	$(SPEED_MAKE) check-fanout FANOUT_NETLIST=$(SPEED)/flow/final.v || status=1; \
+	$(SPEED_MAKE) equiv $(SPEED_EQUIV) || status=1; \
+	$(SPEED_MAKE) scan-shift $(SPEED_GATESIM) || status=1; \
+	$(SPEED_MAKE) reset-x $(SPEED_GATESIM) || status=1; \
+	exit $$status
+
+speed-check-tests: speed-gds
+	$(SPEED_MAKE) test-checks test-route-checks test-pin-checks
+	$(SPEED_MAKE) equiv-test $(SPEED_EQUIV)
+	$(SPEED_MAKE) scan-shift-test $(SPEED_GATESIM)
+	$(SPEED_MAKE) reset-x-test $(SPEED_GATESIM)
+
+speed-verify:
+	$(MAKE) speed-checks
+	$(MAKE) speed-check-tests
+
+# the speed grade's sign-off, own checks and hand-off views alone, until it first passes
+signoff-speed: speed-gds
+	@status=0; \
+	signoff run $(SPEED_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/speed $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) speed-verify || status=1; \
+	$(SPEED_MAKE) -j3 views test-view-checks || status=1; \
 	exit $$status
 
 # the whole sign-off on layouts rebuilt from this checkout: the released DEFs of 1.0 and 1.1 first,

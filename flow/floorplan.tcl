@@ -7,7 +7,7 @@ dict for {corner libs} $corner_libs {
     foreach lib $libs { read_liberty -corner $corner $lib }
 }
 read_verilog $::env(SYNTH_NETLIST)
-link_design $design
+link_design $top
 read_constraints
 source $platform/setRC.tcl
 
@@ -129,6 +129,26 @@ foreach region $pin_regions {
     }
     set_io_pin_constraint -pin_names [get_ports $pattern] -region $edge:$stretch
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+if {$pin_file eq ""} {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+} else {
+    # a drop-in level takes its pins as they are, from a table of name, layer and rectangle
+    set tech [ord::get_db_tech]
+    set placed 0
+    foreach line [split [string trim [exec grep -v {^#} $pin_file]] \n] {
+        lassign $line name layer_name x0 y0 x1 y1
+        set bterm [$block findBTerm $name]
+        set layer [$tech findLayer $layer_name]
+        if {$bterm eq "NULL" || $layer eq "NULL"} { error "$pin_file: no port or layer for '$line'" }
+        foreach old [$bterm getBPins] { odb::dbBPin_destroy $old }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+    set ports [llength [lsearch -all -not -regexp [lmap bterm [$block getBTerms] { $bterm getSigType }] {POWER|GROUND}]]
+    if {$placed != $ports} { error "$pin_file: $placed pins for $ports ports" }
+    puts "$placed pins placed from $pin_file"
+}
 
 write_db $flow_dir/1_floorplan.odb

@@ -66,6 +66,25 @@ remove_buffers
 # input keeps one buffer, which then stands at its pin.
 buffer_ports
 set kept_nets {}
+
+# inputs under case analysis get no buffer from buffer_ports; where the settings keep every input's
+# buffer, they get one here
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+    if {[llength [$net getITerms]] == 1 && [string match input* [[[lindex [$net getITerms] 0] getInst] getName]]} continue
+    if {[string match clk_* [$bterm getName]] || [string match scan_in* [$bterm getName]]} continue
+    if {1 ni [lmap pattern $keep_input_buffers { string match $pattern [$bterm getName] }]} continue
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] input_[$bterm getName]]
+    set inner [odb::dbNet_create $block [$bterm getName]_buffered]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    puts "pin buffer added on [$bterm getName]"
+}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} continue

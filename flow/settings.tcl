@@ -10,9 +10,12 @@ set corner_libs [dict create \
 set flow_dir $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
 set design [expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : "jerome_wfs"}]
-set func_sdc constraints/jerome_wfs_func.sdc
 
-# floorplan, common to both levels
+# the speed grade is the block's module at a shorter clk_core period, with its own func constraints
+set top [expr {$design eq "jerome_wfs_m3" ? "jerome_wfs_m3" : "jerome_wfs"}]
+set func_sdc [expr {$design eq "jerome_wfs_143" ? "constraints/jerome_wfs_143_func.sdc" : "constraints/jerome_wfs_func.sdc"}]
+
+# floorplan, common to every level
 set core_margin 10.08
 set target_utilization 0.62
 set utilization_limit 0.75
@@ -24,7 +27,7 @@ set sram_height 191.34
 # has its tile's column (an entry of east_x) and row (of tile_pitch). Units named in unit_regions
 # are held to their box, in core coordinates, during global placement.
 switch -- $design {
-    jerome_wfs {
+    jerome_wfs - jerome_wfs_143 {
         # the SRAM columns fix the width: a 600 um west column, a 40 um halo, the middle SRAM
         # (784.48 um), two halos, two east SRAM columns with a 40 um channel, and a 65 um strip for
         # the raw-frame exit, so 3140 um. The height is fixed from the frozen netlist at 62% starting
@@ -130,6 +133,33 @@ switch -- $design {
     }
     default { error "no floorplan settings for $design" }
 }
+
+# the speed grade keeps the block's columns, tiles and outline, and the pins of release 1.1 as they
+# are, since it is a drop-in part. Those pins are bunched (raw_in and raw_out over the south 280 um of
+# the west and east edges), so the raw-frame entry and exit registers, 273 each or about 0.018 mm2,
+# stand in boxes beside them several columns deep; the exit box reaches 440 um in from the east edge,
+# because the tile SRAM beside the raw_out pins leaves only a 25 um strip of rows there, and a denser
+# box overflowed the strip's vertical tracks at global routing (run 62). The record registers stand
+# along the north edge above the top tiles. The slope pins lie over the north slope bank, so the
+# slope stream's queue and output registers stand under that bank, below the pins; a box east of the
+# bank sent the 64 outputs along the 12 um strip above it, which overflowed (run 62). (Placed trial
+# at 7.0 ns, run 61: the exit registers missed raw_out's budget by up to 1.06 ns from 2 mm away, and
+# rec_ready by 0.81 ns.) Every input keeps one buffer at its pin.
+set pin_file ""
+if {$design eq "jerome_wfs_143"} {
+    set pin_file speedgrade/jerome_wfs_143_pins.txt
+    set unit_regions {
+        {raw_entry {u_raw_pipe.entry_*} {0.0 0.0 110.0 290.0}}
+        {raw_exit {u_raw_pipe.exit_*} {2700.0 0.0 3140.16 452.0}}
+        {record_out {u_output_stage.g_slot* u_output_stage.rec_* u_output_stage.u_cg_rec_tag* u_output_stage.record_pending*
+            u_output_stage.ev_rec*} {1465.0 1929.38 3140.16 1969.38}}
+        {slope_out {u_output_stage.slope_* u_output_stage.g_queue* u_output_stage.queue_* u_output_stage.read_pointer*
+            u_output_stage.write_pointer* u_output_stage.u_cg_slope_data*} {1000.0 1560.0 1424.48 1738.04}}
+    }
+    set keep_input_buffers {pix_* raw_in_* rec_ready ring_in_* slope_ready rst_* scan_en test_mode}
+    lappend density_regions {raw_entry {0 0 110 290}} {raw_exit {2700 0 3140.16 452}} \
+        {record_out {1465 1929.38 3140.16 1969.38}} {slope_out {1000 1560 1424.48 1738.04}}
+}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
@@ -169,6 +199,9 @@ set clock_leaves 8
 # an SRAM's clock-to-output takes 6.4 to 6.7 ns of the period at the slow corner, so its clock pin
 # is built this far ahead of the registers (the moves up the tree gave 0.51 ns in run 22)
 set sram_clock_lead 0.5
+# at 7.0 ns the read capture missed by up to 0.59 ns with ideal clocks (run 61), so the speed grade's
+# SRAM branch is built 0.85 ns ahead, near the 0.8 ns that the plan gives
+if {$design eq "jerome_wfs_143"} { set sram_clock_lead 0.85 }
 # every level above the registers' own nets gets the wide rule, because with plain wires the routed
 # branches east of the middle column came out up to 0.1 ns later than the tree foresaw
 set clock_ndr full
@@ -216,10 +249,15 @@ proc load_design {database} {
 # repair too. Sign-off holds scan_en constant in both modes, so its own hold check is the flow's
 # alone, and would only fill the enable tree with delay cells.
 proc read_constraints {} {
-    global func_sdc
+    global func_sdc design
     read_sdc $func_sdc
     unset_case_analysis [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
+    # freed, scan_en would meet the one-period bound of the crossing into clk_ring, counted from the
+    # core clock's mean arrival (2.8 ns at 7.0 ns, run 62), on the way to the ring node's flops. No
+    # mode times that setup at sign-off, where scan_en is a constant, so the speed grade leaves it out;
+    # the released levels keep their flow as it was.
+    if {$design eq "jerome_wfs_143"} { set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk_ring] }
     # the chains' inputs are asynchronous in func mode, but shift mode times their hold from the
     # clocks at 0 ns, so the flow gives them that hold check to repair.
     unset_path_exceptions -hold -from [get_ports scan_in*]

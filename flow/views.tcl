@@ -45,7 +45,7 @@ if {$step eq "model"} {
 if {$step eq "sdc"} {
     set mode $::env(VIEW_MODE)
     load_layout $view_dir/${design}_$corner.spef
-    set source constraints/jerome_wfs_$mode.sdc
+    set source [expr {$mode eq "func" ? $func_sdc : "constraints/jerome_wfs_$mode.sdc"}]
     read_sdc $source
 
     set file [open $source]
@@ -101,7 +101,7 @@ if {$step eq "lef"} {
     close $file
     set cuts {}
     foreach layer {Via1 Via2 Via3 Via4 TopVia1} { append cuts "    LAYER $layer ;\n     RECT  $outline ;\n" }
-    set end "  END\nEND $design\n"
+    set end "  END\nEND $top\n"
     set at [string last $end $text]
     if {$at < 0 || ![regexp {\n  OBS\n} $text]} { error "$lef: no obstruction block to extend" }
     set file [open $lef w]

@@ -1,0 +1,91 @@
+include = "signoff/jerome_wfs_143.limits.toml"
+design = "speedgrade/jerome_wfs_143.json"
+patience = 4
+
+[vars]
+synth_dir = "build/jerome_wfs_143/synth"
+flow_dir = "build/jerome_wfs_143/flow"
+
+[files]
+synth = "$synth_dir/jerome_wfs.v"
+def = "$flow_dir/final.def"
+gds = "$flow_dir/jerome_wfs_143.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jerome_wfs_143_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jerome_wfs_shift.sdc"]
+
+[power]
+workload = "test=workload +ring_ns=40 +period_ns=7.0"
+from_ns = "frames_start_ns"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.ack_toggle", "u_ring_bridge.req_toggle"]
+reason = "the ring bridge's request and acknowledge toggles, each through a two-flop synchronizer and two delay flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_core.stage1", "u_reset_core.stage2"]
+reason = "the core reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_reset_ring.stage1", "u_reset_ring.stage2"]
+reason = "the ring reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_core.stage2", "u_reset_ring.stage2"]
+reason = "each domain's reset level, synchronized into the other domain to clear its half of the ring bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.held_write", "u_ring_bridge.held_addr", "u_ring_bridge.held_wdata"]
+reason = "the request held by the ring half, taken by the core half only when the request toggle has changed after four flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.resp_error", "u_ring_bridge.resp_rdata"]
+reason = "the response held by the core half, taken by the ring half only when the acknowledge toggle has changed after four flops"
+
+# the outline of release 1.1, which the speed grade keeps as a drop-in part
+[[goal]]
+figure = "core_width_um"
+min = 3140.15
+max = 3140.17
+
+[[goal]]
+figure = "core_height_um"
+min = 1969.37
+max = 1969.39
+
+[[goal]]
+figure = "die_width_um"
+min = 3160.31
+max = 3160.33
+
+[[goal]]
+figure = "die_height_um"
+min = 1992.05
+max = 1992.07
+
+# TopMetal2 is left to the chip
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0
