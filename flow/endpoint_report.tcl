@@ -6,6 +6,11 @@ load_design $flow_dir/[dict get {placed 6_placed.odb cts 7_cts.odb grt 8_grt.odb
 if {$stage ne "placed"} { set ::clock_tree_built 1 }
 read_constraints
 if {$stage ne "placed"} { set_propagated_clock [all_clocks] }
+
+# with ideal clocks the SRAM clock pins get the lead that the tree will build (flow/cts.tcl)
+if {$stage eq "placed"} {
+    set_clock_latency [expr {-$sram_clock_lead}] [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "name == A_CLK"]
+}
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 

@@ -20,7 +20,7 @@ name = "shift"
 sdc = ["constraints/jerome_wfs_shift.sdc"]
 
 [power]
-workload = "test=workload +ring_ns=40 +period_ns=7.0"
+workload = "test=workload,period_ns=7.0 +ring_ns=40"
 from_ns = "frames_start_ns"
 
 [[macro]]
