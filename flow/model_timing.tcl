@@ -22,7 +22,7 @@ close $netlist
 set wrapper [open $::env(VIEW_WORK)/model_chip_$corner.v w]
 puts $wrapper "module chip ([join [lmap port $ports { lindex $port 2 }] {, }]);"
 foreach port $ports { puts $wrapper "  [lindex $port 0] [lindex $port 1] [lindex $port 2];" }
-puts $wrapper "  $design block ([join [lmap port $ports { string cat .[lindex $port 2] ( [lindex $port 2] ) }] {, }]);"
+puts $wrapper "  $top block ([join [lmap port $ports { string cat .[lindex $port 2] ( [lindex $port 2] ) }] {, }]);"
 puts $wrapper "endmodule"
 close $wrapper
 read_verilog $::env(VIEW_WORK)/model_chip_$corner.v
