@@ -416,7 +416,7 @@ $(VIEW_SDCS): $(VIEWS)/$(DESIGN)_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS
 
 $(VIEW_WORK)/ports_%_source.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) flow/port_timing.tcl $(SDC)
 	@mkdir -p $(VIEW_WORK)
-	FLOW_DIR=$(VIEW_FLOW) VIEW_CORNER=$(view_corner) VIEW_DIR=$(VIEWS) VIEW_SDC=constraints/jerome_wfs_$(view_mode).sdc VIEW_OUT=$@ \
+	FLOW_DIR=$(VIEW_FLOW) VIEW_CORNER=$(view_corner) VIEW_DIR=$(VIEWS) VIEW_SDC=$(if $(filter func,$(view_mode)),$(FUNC_SDC),constraints/jerome_wfs_$(view_mode).sdc) VIEW_OUT=$@ \
 		openroad -no_init -no_splash -threads 2 -exit flow/port_timing.tcl > $(VIEW_LOGS)/views_ports_$*_source.log 2>&1
 
 $(VIEW_WORK)/ports_%_handoff.txt: $(VIEWS)/$(DESIGN)_%.sdc flow/port_timing.tcl
