@@ -4,6 +4,26 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+# a last round of repairs on the parasitics as sign-off extracts them, capacitance scaled for each
+# corner, where the settings ask for it: the flow's own extraction read the speed grade's host-bus
+# answer 0.5 ns earlier than sign-off did (run 70)
+if {$signoff_rc_round} {
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        adjust_rc -cc_factor $scale -gndc_factor $scale
+        write_spef $flow_dir/9_route_$corner.spef
+    }
+    foreach corner {slow fast} { read_spef -corner $corner $flow_dir/9_route_$corner.spef }
+    global_route -start_incremental
+    repair_design {*}$design_margins
+    repair_timing -setup -setup_margin $signoff_rc_setup_margin
+    repair_timing -hold -hold_margin $routed_hold_margin
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+    check_antennas -report_file $report_dir/antenna.rpt
+}
+
 # fill cells only: decap cells break Metal1 spacing rules next to the rails
 filler_placement $fill_cells
 global_connect

@@ -210,6 +210,9 @@ set routed_hold_margin 0.03
 # sign-off times the slow corner with wires about 11% over the extraction rules, which cost the long
 # host buses up to 0.7 ns, so setup repairs on routed wires keep this much in hand
 set routed_setup_margin 0.7
+# the speed grade ends with a round on sign-off's own parasitics (flow/finish.tcl), to this margin
+set signoff_rc_round [expr {$design eq "jerome_wfs_143"}]
+set signoff_rc_setup_margin 0.1
 
 # scan
 set port_buffer sg13g2_buf_4
