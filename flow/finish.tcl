@@ -8,12 +8,12 @@ set_propagated_clock [all_clocks]
 # corner, where the settings ask for it: the flow's own extraction read the speed grade's host-bus
 # answer 0.5 ns earlier than sign-off did (run 70)
 if {$signoff_rc_round} {
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        adjust_rc -cc_factor $scale -gndc_factor $scale
-        write_spef $flow_dir/9_route_$corner.spef
+    write_def $flow_dir/final.def
+    foreach corner {slow fast} {
+        exec env VIEW_CORNER=$corner VIEW_DIR=$flow_dir openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl \
+            > $flow_dir/logs/10_extract_$corner.log 2>@1
+        read_spef -corner $corner $flow_dir/${design}_$corner.spef
     }
-    foreach corner {slow fast} { read_spef -corner $corner $flow_dir/9_route_$corner.spef }
     global_route -start_incremental
     repair_design {*}$design_margins
     repair_timing -setup -setup_margin $signoff_rc_setup_margin
