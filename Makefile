@@ -130,7 +130,19 @@ $(STAMPS)/route.sha: flow/detail_route.tcl $(SETTINGS) $(FLOW)/8_grt.odb FORCE
 $(FLOW)/9_route.odb: $(STAMPS)/route.sha
 	$(call layout_stage,flow/detail_route.tcl,$(LOGS)/9_route.log)
 
-$(STAMPS)/final.sha: flow/finish.tcl $(SETTINGS) $(FLOW)/9_route.odb FORCE
+# the speed grade's last repair round reads the routed layout's parasitics as sign-off extracts them,
+# from the hand-off extraction of a DEF of the routed database
+SIGNOFF_RC := $(if $(filter jerome_wfs_143,$(DESIGN)),$(FLOW)/signoff_rc/slow.spef $(FLOW)/signoff_rc/fast.spef)
+
+$(FLOW)/9_route.def: $(FLOW)/9_route.odb flow/route_def.tcl
+	$(call layout_stage,flow/route_def.tcl,$(LOGS)/9_route_def.log)
+
+$(FLOW)/signoff_rc/%.spef: $(FLOW)/9_route.def flow/extract.tcl
+	@mkdir -p $(@D)
+	FLOW_DIR=$(FLOW) VIEW_CORNER=$* VIEW_DIR=$(@D) EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
+	    openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $(LOGS)/9_extract_$*.log 2>&1
+
+$(STAMPS)/final.sha: flow/finish.tcl $(SETTINGS) $(FLOW)/9_route.odb $(SIGNOFF_RC) FORCE
 	$(stamp)
 $(FLOW)/final.def: $(STAMPS)/final.sha
 	$(call layout_stage,flow/finish.tcl,$(LOGS)/10_final.log)
@@ -611,7 +623,7 @@ speed-verify:
 	$(MAKE) speed-checks
 	$(MAKE) speed-check-tests
 
-# the speed grade's sign-off, own checks and hand-off views alone, until it first passes
+# the speed grade's sign-off, own checks and hand-off views alone; make signoff runs them too
 signoff-speed: speed-gds
 	@status=0; \
 	signoff run $(SPEED_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/speed $(SIGNOFF_FLAGS) || status=1; \
@@ -619,22 +631,25 @@ signoff-speed: speed-gds
 	$(SPEED_MAKE) -j3 views test-view-checks || status=1; \
 	exit $$status
 
-# the whole sign-off on layouts rebuilt from this checkout: the released DEFs of 1.0 and 1.1 first,
-# then the three configurations (1.0, the ECO that ships as 1.1, and the derivative), the own scripts
-# on the ECO's and the derivative's layouts and their hand-off views; every step runs, and the target
-# fails if any of them failed
+# the whole sign-off on layouts rebuilt from this checkout: the released DEFs of 1.0, 1.1 and 1.2 first,
+# then the four configurations (1.0, the ECO that ships as 1.1, the derivative and the speed grade), the
+# own scripts on the ECO's, the derivative's and the speed grade's layouts and their hand-off views;
+# every step runs, and the target fails if any of them failed
 SIGNOFF_FLAGS ?=
 
-signoff: gds eco1-gds m3-gds
+signoff: gds eco1-gds m3-gds speed-gds
 	@status=0; \
 	$(MAKE) released-defs released-defs-test || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco1 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(M3_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/m3 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SPEED_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/speed $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco1-checks || status=1; \
 	$(MAKE) eco1-bench-row0 || status=1; \
 	$(MAKE) -j3 views test-view-checks || status=1; \
 	$(MAKE) m3-verify || status=1; \
 	$(MAKE) m3-bench-row0 || status=1; \
 	$(M3_MAKE) -j3 views test-view-checks || status=1; \
+	$(MAKE) speed-verify || status=1; \
+	$(SPEED_MAKE) -j3 views test-view-checks || status=1; \
 	exit $$status

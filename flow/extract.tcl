@@ -5,7 +5,7 @@ source flow/settings.tcl
 # maximum at slow and minimum at fast
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
-read_def $flow_dir/final.def
+read_def [expr {[info exists ::env(EXTRACT_DEF)] ? $::env(EXTRACT_DEF) : "$flow_dir/final.def"}]
 
 set corner $::env(VIEW_CORNER)
 set scale [dict get {slow 1.12 fast 0.88} $corner]
@@ -13,4 +13,4 @@ set scale [dict get {slow 1.12 fast 0.88} $corner]
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 adjust_rc -cc_factor $scale -gndc_factor $scale
-write_spef $::env(VIEW_DIR)/${design}_$corner.spef
+write_spef [expr {[info exists ::env(EXTRACT_SPEF)] ? $::env(EXTRACT_SPEF) : "$::env(VIEW_DIR)/${design}_$corner.spef"}]

@@ -4,16 +4,11 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# a last round of repairs on the parasitics as sign-off extracts them, capacitance scaled for each
-# corner, where the settings ask for it: the flow's own extraction read the speed grade's host-bus
-# answer 0.5 ns earlier than sign-off did (run 70)
+# a last round of repairs on the parasitics as sign-off extracts them (the make rule of the signoff_rc
+# files), capacitance scaled for each corner, where the settings ask for it: the flow's own extraction
+# read the speed grade's host-bus answer 0.5 ns earlier than sign-off did (run 70)
 if {$signoff_rc_round} {
-    write_def $flow_dir/final.def
-    foreach corner {slow fast} {
-        exec env VIEW_CORNER=$corner VIEW_DIR=$flow_dir openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl \
-            > $flow_dir/logs/10_extract_$corner.log 2>@1
-        read_spef -corner $corner $flow_dir/${design}_$corner.spef
-    }
+    foreach corner {slow fast} { read_spef -corner $corner $flow_dir/signoff_rc/$corner.spef }
     global_route -start_incremental
     repair_design {*}$design_margins
     repair_timing -setup -setup_margin $signoff_rc_setup_margin

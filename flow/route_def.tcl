@@ -1,0 +1,3 @@
+source flow/settings.tcl
+read_db $flow_dir/9_route.odb
+write_def $flow_dir/9_route.def
