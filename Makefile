@@ -585,7 +585,7 @@ ci-speed: speed-src
 	$(SPEED_MAKE) equiv $(SPEED_EQUIV)
 
 # the speed grade's pins against the table of release 1.1's pins, and the table against the 1.1 layout
-# that make rebuilds; the test moves one pin of a copy, which the comparison must find
+# that make rebuilds; the test moves one pin of a copy of the table, which the comparison must find
 check-pins: $(FLOW)/final.def scripts/pins_from_def.py
 	python3 scripts/pins_from_def.py $(FLOW)/final.def --check $(SPEED_PINS)
 
@@ -594,10 +594,10 @@ speed-pins-source: $(ECO_FLOW)/final.def
 
 test-pin-checks: $(FLOW)/final.def
 	@mkdir -p $(FLOW)/checks/pins
-	sed '0,/^- raw_out_data\[0\] /{/^- raw_out_data\[0\] /s/PLACED ( \([0-9]*\) \([0-9]*\) )/PLACED ( \1 1\2 )/}' $(FLOW)/final.def > $(FLOW)/checks/pins/moved.def
-	@if python3 scripts/pins_from_def.py $(FLOW)/checks/pins/moved.def --check $(SPEED_PINS) > $(FLOW)/checks/pins/log.txt 2>&1; then \
+	awk '!/^#/ && !moved { $$3 += 480; $$5 += 480; moved = 1 } { print }' $(SPEED_PINS) > $(FLOW)/checks/pins/moved.txt
+	@if python3 scripts/pins_from_def.py $(FLOW)/final.def --check $(FLOW)/checks/pins/moved.txt > $(FLOW)/checks/pins/log.txt 2>&1; then \
 	    echo "test-pin-checks: FAIL, a moved pin passed"; exit 1; \
-	elif grep -q '1 moved' $(FLOW)/checks/pins/log.txt; then echo "test-pin-checks: pass, the moved pin was found"; \
+	elif grep -q ' 1 moved' $(FLOW)/checks/pins/log.txt; then echo "test-pin-checks: pass, the moved pin was found"; \
 	else echo "test-pin-checks: FAIL, see $(FLOW)/checks/pins/log.txt"; exit 1; fi
 
 # own checks of the speed grade's layout, and their tests on damaged inputs
