@@ -55,12 +55,14 @@ equiv:
 	@grep -h "Verdict" $(EQUIV_LOG) || true
 	@test "$$(cat $(EQUIV_DIR)/status)" = 0 || { echo "equiv: eqcheck exit $$(cat $(EQUIV_DIR)/status)"; exit 1; }
 
-# one AND2 before an output register turned into an OR2: the check has to find the difference (exit 1)
+# one AND2 before an output register turned into an OR2, or the gates that EQUIV_SWAP names: the
+# check has to find the difference (exit 1)
 EQUIV_DAMAGED_DIR = $(FLOW)/equiv/damaged
+EQUIV_SWAP ?= sg13g2_and2_1 sg13g2_or2_1
 
 equiv-test:
 	@mkdir -p $(EQUIV_DAMAGED_DIR)
-	python3 tools/equiv_netlist.py $(EQUIV_NETLIST) $(EQUIV_DAMAGED_DIR)/final.v --swap sg13g2_and2_1 sg13g2_or2_1 \
+	python3 tools/equiv_netlist.py $(EQUIV_NETLIST) $(EQUIV_DAMAGED_DIR)/final.v --swap $(EQUIV_SWAP) \
 	    --unseen-port scan_out
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv \
 	        EQUIV_NETLIST=$(EQUIV_DAMAGED_DIR)/final.v EQUIV_DIR=$(EQUIV_DAMAGED_DIR)/run \
