@@ -130,7 +130,7 @@ The plan's derivative section was reviewed against the requirements, the plan an
      - medium
      - ``make signoff-m3`` signed the derivative off on its own until it first passed, with its misses listed under its name; the README says which releases are signed off; at release 1.2 ``make signoff`` runs all three configurations.
      - ``make signoff`` at release 1.2 from a clean checkout
-     - see the README, Release 1.2
+     - see the release notes, Release 1.2
    * - D3
      - The floorplan placed bank m at column m mod 2, row m div 2, so no setting gave three banks in one column, and a wrapping top would hide every tile and SRAM from the tile groups and the floorplan check.
      - medium
@@ -148,9 +148,61 @@ The plan's derivative section was reviewed against the requirements, the plan an
      - low
      - No change: the requirements give the block 3% per rail and the block is flat, so there is no lower level to share it with; the chip's own budget is outside the block. The drop is reported with the release.
      - sign-off's ir check on the derivative
-     - reported in the README, Release 1.2
+     - reported in the README, Targets and results (run 57)
 
 Found while building the derivative
 -----------------------------------
 
 At MODES = 3 synthesis read the ring bridge's address bit 2 in 17 places of the configuration registers' decode, one over the fanout limit, and it refused to copy that register because it is loaded across the clock crossing. At MODES = 8 the same bit has 12 loads, so the block is unchanged. The derivative's patch keeps a copy of address bits 2 to 0 in the bridge for the register read (specification, Three-mode derivative). A later change to the block's decode could meet the same limit, and the block's fanout check on its synthesized netlist would show it.
+
+143 MHz speed grade
+-------------------
+
+The plan's speed-grade section was reviewed against the requirements, the plan and the released block's RTL, constraints and run records. The rows follow the block's table, with the low note as its last row, and each names the runs that cover it; the specification (Speed grade at 143 MHz) gives each change. The trial at 7.0 ns (run 61: the 1.1 sources synthesized at 7.0 ns and placed in the 1.1 floorplan, ideal clocks, slow corner, estimated wires) gave WNS -1.058 ns, TNS -436.1 ns and 976 failing endpoints. Its largest class, the SRAM read capture (768 endpoints, -0.587 ns), is met in the clock tree rather than by a row here: the SRAM clock branch is built 0.85 ns ahead of the register tree (0.5 ns in the block), which makes the SRAM inputs' hold repair larger.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 17 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - At 7.0 ns rec_ready and slope_ready have 7.0 - 4.4 - 0.24 = 2.36 ns inside the block. rec_ready decided the record's load in the cycle in which the modes became valid, so it reached the rec_valid register, the record and drop event flags and the record's clock gates; it took 2.70 ns at 8 ns and was -0.806 ns in run 61, at six endpoints (the two event flags and four record clock gates). slope_ready had +0.548 ns.
+     - high
+     - The record loads one cycle after its modes are valid (register record_pending), decided by rec_valid alone: loaded when rec_valid is low, dropped and counted when it is high. rec_ready reaches only the rec_valid register. Loads and drops are those of release 1.1, one cycle later; +1 cycle of record latency, FRAMES and REC_DROPS count one cycle later. The record and slope output registers are held along the north edge. slope_ready: no RTL change.
+     - slack of rec_ready and slope_ready at the first placement, runs 61 and 62; the locked bench of release 1.1
+     - runs 69 and 74: rec_ready and slope_ready +0.264 ns placed and +0.361 ns after the tree, +1.099 ns at sign-off's typical corner and met at the slow one; bench workload: record latency 566 cycles
+   * - S2
+     - The host bus at 7.0 ns: from the configuration registers to the far mode tiles' host registers it was -0.595 ns at 38 endpoints in run 61; the answer back had +0.500 ns.
+     - high
+     - One register stage midway on the host bus, both ways (jw_host_stage): the request, and the answer as the OR of the units' read data with their done. jw_config_regs takes the registered answer. +2 core cycles on every host access to a bank word; the 32-cycle free slot rule and the ring port are unchanged.
+     - host-bus slack at the first placement, runs 61 and 62; the locked bench's host_traffic and resets runs
+     - run 70: the answer from the far tile 1 missed by 0.187 ns at sign-off, closed by the finish stage's repair round on sign-off's parasitics (run 73; all 39 slack items pass in run 74); host_traffic fails on the bench's slope-read dating rule, not on the host stage (``ERROR at 475331.6 ns: slope word (0, 8) read as 039aa4aeea1c0687``, listed in tb/pending; it passes with the window-close dating, run 64); resets passes
+   * - S3
+     - A bound of its own on the register clock skew would fail: the block's tree builder, held to 0.15 ns, gave 0.24 to 0.28 ns of register skew after routing. At 7.0 ns that skew comes off 6.76 ns register to register instead of 7.76 ns.
+     - medium
+     - The skew is reported with no bound of its own; sign-off's setup and hold slack, timed on the propagated clocks, contain it.
+     - the skew reported in the speed grade's record
+     - run 75: register clock skew 0.259 ns (release 1.1: 0.277 ns), port-register skew 0.116 ns, clock slew 64.1 ps at most; all 39 slack items pass with it
+   * - S4
+     - The MAC stages at 7.0 ns, with 6.76 ns register to register less derate and skew. None fails in run 61: the worst is +0.341 ns, in the once-a-frame final conversion and rounding.
+     - low
+     - No change: the MAC keeps Booth radix-4 recoding with carry-save accumulation and the one carry-propagate add once a frame, so no carry chain enters the accumulate loop.
+     - MAC stage slack in run 61; the records of the locked bench
+     - run 61: no MAC endpoint failing, worst +0.341 ns; run 74: met at sign-off, the worst func setup path of the slow corner (+0.146 ns) is the once-a-frame conversion into a mode's total
+   * - S5
+     - A speed grade under a module name of its own, as the derivative's, does not elaborate in the locked bench of release 1.1, whose dut is ``jerome_wfs``; and the bench's clock defaults to 8.0 ns, so its runs and sign-off's power workload would report power at 125 MHz.
+     - medium
+     - The module name ``jerome_wfs`` and the ports are kept, and the speed grade's patch changes no bench file. Every bench run and the power workload run with ``+period_ns=7.0``, so power is reported at 142.9 MHz.
+     - sign-off's bench check on the speed grade, and the period in its power report
+     - the bench elaborates and 15 of its 16 runs pass at 7.0 ns (runs 64 and 75); run 75: 69.5 mW on the workload (clock 17.3 mW), and the power check states that the workload runs clk_core at 7 ns
+   * - Low
+     - The 1.1 pins are bunched: raw_in over y 1.7 to 277 um of the west edge and raw_out over y 1.7 to 278 um of the east edge. In the 1.1 floorplan the exit registers stood about 2 mm from the raw_out pins, and the raw-frame path was -1.058 ns at 158 endpoints in run 61, against 3.16 ns inside the block at each end. The derivative's rule, one register to a row beside its pin, needs pins spread along the edge.
+     - low
+     - The pins stay as they are (a drop-in part). The 273 entry registers are held in a box 110 x 290 um at the west edge beside raw_in, and the 273 exit registers in a box from x 2700 um to the east edge, y 0 to 452 um, beside raw_out, several to a row. Every input keeps one buffer at its pin.
+     - register-to-pin distance of the raw-frame registers on the speed grade's placed layout
+     - run 69: entry registers a median 97 um and at most 164 um from their pins, exit registers a median 271 um and at most 736 um; run 74: raw_out setup +0.684 ns at the slow corner

@@ -11,7 +11,7 @@ All outputs leave from registers. Inputs marked with a clock are sampled on its 
 ================= ===== ===== ========= ==================================================================
 Port              Dir   Width Clock     Use
 ================= ===== ===== ========= ==================================================================
-clk_core          in    1               core clock, 125 MHz
+clk_core          in    1               core clock, 125 MHz (142.9 MHz in the speed grade)
 clk_ring          in    1               ring clock, 25 MHz, asynchronous to clk_core
 rst_core_n        in    1     async     core reset, active low
 rst_ring_n        in    1     async     ring reset, active low
@@ -162,3 +162,8 @@ slope copies                    modes 0 to 3 and 4 to 7               modes 0 an
 =============================== ===================================== =====================================
 
 An access to matrix bank 3 to 7 changes nothing, and a write there never reaches banks 0 to 2. The record tag and the slope stream are unchanged.
+
+143 MHz speed grade
+-------------------
+
+The speed grade ``jerome_wfs_143`` (release 1.3) is ``jerome_wfs`` with clk_core at 142.9 MHz (7.0 ns). Its ports, ring packets, record and slope words, address map and ID word (0x4A570108), and every outcome in this manual, are those of release 1.1. Inside the block some steps take more core cycles (specification, Speed grade at 143 MHz): the record comes nine cycles later, FRAMES and REC_DROPS count one cycle later, within the free order of a counter read against its event, and a host access to a window-table, slope or matrix word takes two more core cycles. Register and counter accesses and the ring port are unchanged.

@@ -1,0 +1,143 @@
+Jerome-WFS release notes
+========================
+
+This manual gives the history of each signed-off release of Jerome-WFS, newest first, then the project's own scripts that ``make signoff`` runs after the sign-off command, and continuous integration. Every figure names the run that measured it; the runs are listed in the run table, and each run that decided something has a record of its own. Release 1.1 (``jerome_wfs_eco1``) is the version of the block that ships, and release 1.2 adds the three-mode derivative ``jerome_wfs_m3``. The README gives their targets against the figures of runs 48 and 57, what is open and the known weaknesses.
+
+Files are named as they were at each release. The pending list, signoff/pending at the releases, has been tb/pending since commit 3c0103c.
+
+Release 1.2
+-----------
+
+Version 1.2 adds the three-mode derivative and leaves the block as it was: ``make`` still rebuilds 1.0 and 1.1 to the final DEFs of runs 47 and 48, which run 51 showed on a clean clone before the derivative's first layout and ``make signoff`` shows again at its start. Run 57, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit c3524d7 with an empty build folder, beside the project's checkout so that the lock was compared, rebuilt all three layouts and ran the three sign-offs with the release bars, then the own scripts of the ECO and of the derivative and both sets of hand-off views, in 127 minutes:
+
+- ``SIGNOFF PASS jerome_wfs: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+- ``SIGNOFF PASS jerome_wfs_eco1: 31 passed; not applicable: rebuilt, levels, faults``
+- ``SIGNOFF PASS jerome_wfs_m3: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+
+The three lock checks found the locked limits unchanged, and the record checks found every recorded figure as recorded (the derivative's were recorded by run 55). The derivative's final DEF is the same file in runs 55, 57 and 58. signoff/pending lists nothing. Continuous integration's script passed on a clean clone of commit c3524d7 in 18 minutes (run 58), and on one of commit f47945f, which records run 57, in 14 minutes (run 59). The commits after c3524d7 change documents, records and the derivative's picture (doc/layout_m3.png, drawn from the same final DEF), and two make targets that neither sign-off nor CI runs (``m3-bench-sim`` and ``layout-picture``).
+
+Closed: every target of the three configurations in both modes at the slow, typical and fast corners, DRC and LVS (the kit's extra DRC rules also passed on the derivative's GDS in run 56), the locked limits, the hand-off views of the ECO and of the derivative with their checks, and the own scripts (Own scripts, below) on both layouts. Open: the items under the README's known weaknesses, none of which is a sign-off item.
+
+The three-mode derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``jerome_wfs_m3`` is the RTL of release 1.1 at MODES = 3 (tilts and defocus), under a top of its own with the block's ports, clocks, modes and port budgets, for chips that need only those modes. Five mode tiles and their matrix banks are gone, so seven SRAMs remain; matrix banks 3 to 7 answer ERROR, record slots 3 to 7 are zero and the ID word gives MODES = 3 (specification and interface manual, Three-mode derivative). Its sources are a copy of 1.1 with the patch derivative/jerome_wfs_m3.patch, which names the top, sets MODES and gives the ring bridge's register read its own copy of the low address bits (the fanout limit, see below). ``make DESIGN=jerome_wfs_m3 TARGET`` or ``make m3-TARGET`` runs any flow or check target on it, in build/m3.
+
+.. image:: layout_m3.png
+   :width: 420
+
+What came with the derivative:
+
+- The layout scripts were changed once, not copied: each level's sizes, macro places, tile columns and rows, unit regions, pin stretches and density regions are settings per design, and the floorplan check holds every matrix bank to its tile. The derivative keeps the block's instance names.
+- Its floorplan follows the plan's regions with review findings D1 and D4: the ring node, bridge and configuration registers at the south end of the west column, the lower window-table bank at the south edge, the middle column split by the cells' area, and the raw-frame entry and exit registers in strips at the west and east edges beside their pins (design review, Three-mode derivative; record of runs 51 to 59).
+- At MODES = 3 synthesis gave the ring bridge's address bit 2 17 loads, one over the fanout limit. The derivative's patch gives the register read its own copy of the low address bits; the block, with 12 loads there, is unchanged (design review, Found while building the derivative).
+- The derivative's bench is the 1.1 bench with the derivative as dut and its own cases (tests/cases_m3), and it fails on a derivative with eight modes, one whose banks 3 to 7 reach bank m mod 3 or m mod 4, and a record with slot 3 set (bench notes, Three-mode derivative).
+- The derivative's RTL was frozen at its patch of commit 3827eca, and its outline joined its configuration as goals in commit e9e437b.
+
+Release 1.1
+-----------
+
+Version 1.1 is the layout of the ECO on the 1.0 layout, built by ``make`` from the sources of commit f8b3d1f: the 1.0 RTL and layout scripts as released, and the ECO's patch (eco/eco1.patch, last changed in commit 014f2b6), stage (scripts/eco_cones.py and flow/eco_route.tcl, commit bd6b308) and sign-off configuration (signoff/jerome_wfs_eco1.toml, commit 4289dbc). Run 48, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit f8b3d1f with an empty build folder, rebuilt the 1.0 layout and the ECO and ran both sign-offs with the release bars, then the own scripts on the ECO's layout and its hand-off views, in 78 minutes:
+
+- ``SIGNOFF PASS jerome_wfs: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+- ``SIGNOFF PASS jerome_wfs_eco1: 31 passed; not applicable: rebuilt, levels, faults``
+
+Both lock checks found the locked limits unchanged. The 1.0 final DEF it rebuilt is the same file as that of runs 37 to 41, and the ECO's final DEF the same as that of run 47. The figures of jerome_wfs_eco1 were recorded by run 47 and committed in f8b3d1f, and run 48's record check found them as recorded. signoff/pending lists nothing. Continuous integration's script passed on a clean clone of commit 1ac97a4, which records run 48, in 13 minutes (run 49).
+
+Closed: every target of release 1.1 in the README's targets table in both modes at the slow, typical and fast corners, DRC and LVS (the kit's extra DRC rules, which the release bars leave out at this size, also passed on the ECO's GDS in run 50), the ECO's frozen figures against their goals, the locked limits of both configurations, the hand-off views and their check, and the own scripts (Own scripts, below). Open: the items under the README's known weaknesses, none of which is a sign-off item.
+
+What changed from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+- The ring bridge's held response loads only when an access ends, and its held request only on the passing edge. In 1.0 both also loaded during their own domain's reset, so an access that had ended with ERROR could be answered with success across a core reset, and a write passed just before a ring reset could be made as a read with clk_ring faster than about four core periods. The specification (Accesses across a reset) now gives the outcomes across each reset and states that the bridge works with clk_ring as fast as clk_core, and the interface manual's last two rows follow it. Review row R15 records the finding.
+- The bench of the ECO's patch sweeps resets over accesses that end with ERROR, at four ring phases, and with clk_ring at 8 ns (a twelfth run, fast_ring). Its new cases failed on the 1.0 bridge (bench notes, Accesses across a reset). The bench in tb/ stays that of 1.0.
+- In the layout, the enables of two clock gates moved to nets that already carried their new function, the two gates that fed them are left unloaded, and four nets were routed again. No cell was added, moved or removed, and the pins, outline, clock trees and base layers are those of 1.0 (sign-off's frozen check; record of runs 44 to 49).
+- For chip integration nothing changes but the views' folder (build/eco1/flow/views) and the ring port's behaviour across resets (integration notes, Release 1.1).
+
+Slack at sign-off
+~~~~~~~~~~~~~~~~~
+
+The layout and the views repeat exactly at a fixed thread count: the 1.0 final DEFs of runs 37, 39, 40, 41 and 48 are the same file, the ECO's final DEFs of runs 47 and 48 are the same file, and so are the views apart from the SPEF's date line. The slack of 1.1 differs from that of 1.0 by at most 3 ps (record of runs 44 to 49).
+
+================================= ============== ============== ==============
+Slack at sign-off, run 48 (ns)    slow, 125 C    typical, 25 C  fast, -40 C
+================================= ============== ============== ==============
+func setup                        +0.448         +1.763         +2.391
+func hold                         +0.225         +0.132         +0.068
+shift setup                       +5.077         +6.285         +6.972
+shift hold                        +0.225         +0.132         +0.068
+================================= ============== ============== ==============
+
+No endpoint has negative slack in any mode or corner, so the total negative slack is 0 throughout. The register clock skew is 0.277 ns, the port-register skew 0.120 ns and the worst clock slew 64.7 ps. The clock tree is held to 0.15 ns of skew before routing and builds the SRAMs' 0.5 ns lead itself (record of runs 25 to 35). Each input's buffer stands at its pin since commit 9577b8b, so the chip's drivers see at most 0.012 pF at the data inputs other than slope_ready (0.055 pF), where the raw-frame entry had 0.22 pF, and the timing models follow the layout within 12.1 ps on the compared arcs (record of runs 36 to 43).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes to build/eco1/flow/views, from the ECO's layout, the merged GDS, the abstract, the routed netlist with scan, the parasitics and timing models at the slow and fast corners, and both modes' constraints at each corner with the budgets as numbers. The integration notes are the reference for chip integration: views and corners, pins by edge and layer, clock latencies, port budgets, resets, scan chains and power. The views' check (scripts/check_views.py) found the same figures on the ECO's layout (run 47's working tree) as on run 39's:
+
+=================================== =============================================================
+Item                                Result
+=================================== =============================================================
+parasitics                          sign-off's extraction; compared by hand with sign-off's
+                                    files of run 40, every net's capacitance within 0.001 fF
+hand-off constraints                every port's slack within 0.71 ps of the committed
+                                    constraints', both modes and corners
+timing models in a chip netlist     compared arcs within 12.1 ps of the flat layout, both corners;
+                                    one other port beyond 20 ps (slope_ready hold, slow, 41 ps
+                                    pessimistic)
+abstract                            1,267 pins equal to the final DEF's; obstructions on Metal1
+                                    to TopMetal1 and Via1 to TopVia1; TopMetal2 and TopVia2 free
+=================================== =============================================================
+
+Release 1.0
+-----------
+
+Version 1.0 of the block is the layout built from the sources of commit 7c42970; the later commits change only documents and records. Run 39 gave ``SIGNOFF PASS`` on it and recorded its figures in runs/signoff.csv (commit 1b5ad6c). Run 40, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 1b5ad6c in an empty build folder, rebuilt the same final DEF, ran the whole sign-off with the release bars and then the own scripts and the views, in 37 minutes: ``SIGNOFF PASS jerome_wfs: 30 passed; not applicable: frozen, rebuilt, levels, faults``. Its record check found all 17 recorded figures as recorded, within its 2%, and its lock check found the locked limits unchanged. signoff/pending lists nothing. Continuous integration's script passed on a clean clone of commit 1b5ad6c in 32 minutes, beside run 40 (run 41), and on one of commit 18e3bf1, which records run 40, in 34 minutes (run 43).
+
+Release 1.0 is still built by ``make``, and its sign-off configuration (signoff/jerome_wfs.toml) is run by ``make signoff`` ahead of the ECO's and the derivative's.
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+RTL freeze was declared at the RTL of commit 19c869f, with the outline fixed in commit 750195c. From freeze on, an RTL change needs a reason from a report, a review or a failing test. Two changes have been made since. A review of the signed-off design found that the frame control, slope unit, ring node, ring bridge and configuration registers held their registers on recirculating enables, so commit d0c1dd9 puts 40 register groups there behind clock gates (power on the workload 62.8 to 57.2 mW before the other layout changes, run 25). The fanout check then failed on the synthesized netlist, and commit fd96d67 merges the slope unit's two drain words with an or. Coverage is 100% of lines and branches. Release 1.1 changes the RTL only through the ECO's patch, for review row R15 and the bench cases that failed on the 1.0 bridge.
+
+The outline was fixed from the frozen netlist at 62% starting utilization (run 9): 3.833 mm2 of cells, scan twins and SRAMs in a core of 3140.16 x 1969.38 um (6,184,168 um2), in a die of 3160.32 x 1992.06 um (6,295,547 um2), long side west to east. Sign-off goals hold the core and die sizes.
+
+Own scripts
+-----------
+
+``make signoff`` runs the sign-off command and then the project's own scripts, on the ECO's layout and the patched RTL since release 1.1, and on the derivative's layout and RTL since release 1.2 (``make m3-verify``, ``make m3-bench-row0`` and its views). Each of them has failed once on a damaged input in its own test, and all passed on the 1.0 layout in runs 39 and 40, on the ECO's in runs 48 and 57 and on the derivative's in run 57:
+
+=============================== ======================================================= ==========================
+Script                          Holds                                                   Test on a damaged input
+=============================== ======================================================= ==========================
+``make bench-row0``             the window table's row-0 threshold set equals the       row-0 registers with bit 0
+                                host's row-0 writes after each reload and at band 0     stuck at 1
+scripts/fanout.py               at most 16 loads on any data register                   17 loads, unreadable file
+scripts/check_floorplan.py      utilization, keep-outs, pin sides, macro orientation,   turned SRAM, moved pin and
+                                chains, routing layers of the placed layout             others
+scripts/check_route.py          no router DRC marker, no unrouted net, no negative      each one planted in a
+                                slack in the flow's final timing unless pending         copy of the reports
+scripts/check_top_metal.py      no TopMetal2 shape in the GDS                           a TopMetal2 line
+``make equiv``                  the routed netlist proved equal to the RTL              an AND2 turned into OR2
+``make scan-shift``             every bit through all 16 chains, exactly a chain        a chain's scan input tied
+                                length later                                            low
+``make reset-x``                the five valid outputs known after reset from unknown   rec_valid without reset
+scripts/check_views.py          the hand-off views against the layout, as above         a budget 5 ps off, a moved
+                                                                                        pin and six others
+``make eco-cones-test``         the cone comparison of the ECO finds nothing to change  the two 1.0 netlists, which
+                                where nothing changed                                   must give no changed cone
+``make released-defs``          the rebuilt 1.0 and 1.1 final DEFs equal those of runs  a DEF with one coordinate
+                                47 and 48                                               changed
+=============================== ======================================================= ==========================
+
+On the derivative the floorplan check also holds every matrix bank to its tile's column and row (tested with a bank moved off its tile). scripts/cells_by_unit.py, scripts/region_density.py and scripts/register_pin_distance.py are measurements for the records, with no bound to judge.
+
+The latency and frame-interval targets are measured by the bench and judged by the sign-off command's goals, so no own script repeats them. The SDC sets no slew limit on clock paths, so there is no own clock-pin slew check; the sign-off command's electrical and clocks checks pass with a worst clock slew of 64.7 ps. The block is flat, so there is no timing across a hierarchy to check.
+
+Continuous integration
+----------------------
+
+``make ci`` is what continuous integration runs (``.ci/run`` installs the packages first). It runs the model's self-test, then the sign-off command's lock, design and bench checks of 1.0 and its lock, design, bench, coverage and mutant checks of the ECO beside the 1.0 flow at full size through detailed routing. Then come the early sign-off on the placed layout, the project's floorplan, fanout, routing and cone comparison checks of the 1.0 layout with their tests, the ECO and its GDS, and the patched bench's row-0 set check with its test. Last, the sign-off layout and timing checks of the ECO's layout (placement, macros, grid, slack) run beside its own checks: routing, TopMetal2, fanout, the equivalence proof against the patched RTL and the two gate-level runs, each with its test on damaged input. The constraint checks are left to the early run, since the ECO changes no constraint, port or register, and the hand-off views to ``make signoff``. Since release 1.2 the derivative's lock, design, bench, coverage and mutant checks, its flow at full size through detailed routing with the routing check, its early run, its floorplan check and its equivalence proof run beside them (``make ci-m3``).
+
+A CI run from a clean checkout took 12 and 13 minutes beside a sign-off or a DRC run (runs 46 and 49), and 18 minutes with the derivative beside the release run of 1.2 and a DRC run (run 58) and 14 minutes alone (run 59).
