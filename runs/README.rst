@@ -78,4 +78,29 @@ Run  Commit            What                                            Stage rea
                        the derivative
 59   5b4e632           CI script on a clean clone of f47945f, which    CI, pass in 14 minutes            +0.718 flow (m3)             0              +0.076     none      0           r14_derivative.rst
                        records run 57
+60   as run 57         1.0, 1.1 and 1.2 rebuilt on this machine,       released DEFs of 1.0, 1.1 equal   n/a                          n/a            n/a        n/a       n/a         r15_speed_grade.rst
+                       scripts of release 1.2                          runs 47, 48
+61   before b3e8ffc    speed grade trial: 1.1 sources at 7.0 ns in the placement, 976 failing endpoints  -1.058 placed                -436.1 placed  -0.633     n/a       n/a         r15_speed_grade.rst
+                       1.1 floorplan
+62   before b3e8ffc    speed grade: patched RTL, first floorplan boxes detailed route, stopped           -2.080 global route          -85.2          -0.577     8,156     702         r15_speed_grade.rst
+63   b3e8ffc           exit box deeper, slope outputs under the slope  GDS                               +0.138 flow                  0              +0.084     none      0           r15_speed_grade.rst
+                       bank
+64   b3e8ffc           speed grade function checks; bench with window- bench: host_traffic fails; passes n/a                          n/a            n/a        n/a       n/a         r15_speed_grade.rst
+                       close dating in a copy                          in the copy
+65   b3e8ffc           1.0, 1.1 and 1.2 rebuilt with the speed grade's released DEFs of 1.0, 1.1 equal;  n/a                          n/a            n/a        n/a       n/a         r15_speed_grade.rst
+                       script changes                                  1.2 hash kept
+66   b3e8ffc           coverage and mutants of the speed grade         both stop on host_traffic         n/a                          n/a            n/a        n/a       n/a         r15_speed_grade.rst
+67   b3e8ffc           whole sign-off on run 63                        stopped in DRC; 39 of 39 slack    +0.138 flow                  0              +0.084     none      n/a         r15_speed_grade.rst
+                                                                       items
+68   b3e8ffc           own checks on run 63                            fanout fails: band-open flag 37   n/a                          n/a            n/a        n/a       n/a         r15_speed_grade.rst
+                                                                       loads
+69   82f8ed5           five copies of the band-open flag               GDS                               +0.146 flow                  0              +0.086     none      0           r15_speed_grade.rst
+70   f549a4a           whole sign-off on run 69                        stopped after timing; func setup  -0.187 sign-off              -0.292         +0.087     none      n/a         r15_speed_grade.rst
+                                                                       fails
+72   f549a4a           CI script on a clean clone                      CI, pass in 18 minutes            +0.146 flow (143)            0              +0.086     none      0           r15_speed_grade.rst
+73   dd92a11           last repair round on sign-off's parasitics      GDS                               +0.146 flow                  0              +0.086     none      0           r15_speed_grade.rst
+74   dd92a11           slack and electrical sign-off on run 73         sign-off, 2 checks pass           +0.146 sign-off              0              +0.087     none      n/a         r15_speed_grade.rst
+75   dd92a11           whole sign-off on run 73, release bars          25 pass; bench items and record   +0.146 sign-off              0              +0.087     none      0           r15_speed_grade.rst
+                                                                       fail
+76   a4beb8b           own checks and their tests on run 73            pass after two test fixes         n/a                          n/a            n/a        n/a       n/a         r15_speed_grade.rst
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================
