@@ -158,7 +158,7 @@ At MODES = 3 synthesis read the ring bridge's address bit 2 in 17 places of the 
 143 MHz speed grade
 -------------------
 
-The plan's speed-grade section was reviewed against the requirements, the plan and the released block's RTL, constraints and run records. The rows follow the block's table, with the low note as its last row, and each names the runs that cover it; the specification (Speed grade at 143 MHz) gives each change. The trial at 7.0 ns (run 61: the 1.1 sources synthesized at 7.0 ns and placed in the 1.1 floorplan, ideal clocks, slow corner, estimated wires) gave WNS -1.058 ns, TNS -436.1 ns and 976 failing endpoints. Its largest class, the SRAM read capture (768 endpoints, -0.587 ns), is met in the clock tree rather than by a row here: the SRAM clock branch is built 0.85 ns ahead of the register tree (0.5 ns in the block), which makes the SRAM inputs' hold repair larger.
+The plan's speed-grade section was reviewed against the requirements, the plan and the released block's RTL, constraints and run records. The rows follow the block's table, with the low note as the last row, and each row names the runs that cover it. The specification (Speed grade at 143 MHz) gives each change. In the trial at 7.0 ns (run 61), the 1.1 sources were synthesized at 7.0 ns, placed in the 1.1 floorplan and timed with ideal clocks at the slow corner on estimated wires. The trial gave a WNS of -1.058 ns, a TNS of -436.1 ns and 976 failing endpoints. Its largest class, the SRAM read capture (768 endpoints, -0.587 ns), has no row here because it is met in the clock tree. The SRAM clock branch is built 0.85 ns ahead of the register tree (0.5 ns in the block), which makes the hold repair at the SRAM inputs larger.
 
 .. list-table::
    :header-rows: 1
@@ -171,38 +171,38 @@ The plan's speed-grade section was reviewed against the requirements, the plan a
      - Covered by
      - Status
    * - S1
-     - At 7.0 ns rec_ready and slope_ready have 7.0 - 4.4 - 0.24 = 2.36 ns inside the block. rec_ready decided the record's load in the cycle in which the modes became valid, so it reached the rec_valid register, the record and drop event flags and the record's clock gates; it took 2.70 ns at 8 ns and was -0.806 ns in run 61, at six endpoints (the two event flags and four record clock gates). slope_ready had +0.548 ns.
+     - At 7.0 ns, rec_ready and slope_ready have 7.0 - 4.4 - 0.24 = 2.36 ns inside the block. rec_ready decided the record's load in the cycle in which the modes became valid, so it reached the rec_valid register, the record and drop event flags and the record's clock gates. The path took 2.70 ns at 8 ns. In run 61 it had -0.806 ns at six endpoints (the two event flags and four record clock gates). slope_ready had +0.548 ns.
      - high
-     - The record loads one cycle after its modes are valid (register record_pending), decided by rec_valid alone: loaded when rec_valid is low, dropped and counted when it is high. rec_ready reaches only the rec_valid register. Loads and drops are those of release 1.1, one cycle later; +1 cycle of record latency, FRAMES and REC_DROPS count one cycle later. The record and slope output registers are held along the north edge. slope_ready: no RTL change.
-     - slack of rec_ready and slope_ready at the first placement, runs 61 and 62; the locked bench of release 1.1
-     - runs 69 and 74: rec_ready and slope_ready +0.264 ns placed and +0.361 ns after the tree, +1.099 ns at sign-off's typical corner and met at the slow one; bench workload: record latency 566 cycles
+     - The record loads one cycle after its modes are valid (register record_pending), and rec_valid alone decides the load. The record is loaded when rec_valid is low, and dropped and counted when it is high. rec_ready reaches only the rec_valid register. Loads and drops are those of release 1.1, one cycle later. The record latency grows by one cycle, and FRAMES and REC_DROPS count one cycle later. The record registers are held along the north edge, and the slope output registers under the north slope bank, below the slope pins. slope_ready needs no RTL change.
+     - slack of rec_ready and slope_ready at the first placement (runs 61 and 62), and the locked bench of release 1.1
+     - In runs 69 and 74, rec_ready and slope_ready have +0.264 ns placed, +0.361 ns after the tree and +1.099 ns at sign-off's typical corner, where slope_ready's path is the worst func setup path, and are met at the slow one. The bench workload gives a record latency of 566 cycles.
    * - S2
-     - The host bus at 7.0 ns: from the configuration registers to the far mode tiles' host registers it was -0.595 ns at 38 endpoints in run 61; the answer back had +0.500 ns.
+     - The host bus at 7.0 ns. From the configuration registers to the host registers of the far mode tiles it had -0.595 ns at 38 endpoints in run 61. The answer back had +0.500 ns.
      - high
-     - One register stage midway on the host bus, both ways (jw_host_stage): the request, and the answer as the OR of the units' read data with their done. jw_config_regs takes the registered answer. +2 core cycles on every host access to a bank word; the 32-cycle free slot rule and the ring port are unchanged.
-     - host-bus slack at the first placement, runs 61 and 62; the locked bench's host_traffic and resets runs
-     - run 70: the answer from the far tile 1 missed by 0.187 ns at sign-off, closed by the finish stage's repair round on sign-off's parasitics (run 73; all 39 slack items pass in run 74); host_traffic fails on the bench's slope-read dating rule, not on the host stage (``ERROR at 475331.6 ns: slope word (0, 8) read as 039aa4aeea1c0687``, listed in tb/pending; it passes with the window-close dating, run 64); resets passes
+     - One register stage midway on the host bus in both directions (jw_host_stage). It registers the request, and the answer as the OR of the units' read data with their done. jw_config_regs takes the registered answer. Every host access to a bank word takes two more core cycles. The 32-cycle free slot rule and the ring port are unchanged.
+     - host bus slack at the first placement (runs 61 and 62), and the host_traffic and resets runs of the locked bench
+     - In run 70 the answer from far tile 1 missed by 0.187 ns at sign-off. The finish stage's repair round on sign-off's parasitics closed it (run 73), and all 39 slack items pass in run 74. host_traffic fails on the bench's slope-read dating rule, not on the host stage (``ERROR at 475331.6 ns: slope word (0, 8) read as 039aa4aeea1c0687``). The run is listed in tb/pending and passes with the window-close dating (run 64). resets passes.
    * - S3
-     - A bound of its own on the register clock skew would fail: the block's tree builder, held to 0.15 ns, gave 0.24 to 0.28 ns of register skew after routing. At 7.0 ns that skew comes off 6.76 ns register to register instead of 7.76 ns.
+     - A bound of its own on the register clock skew would fail. The block's tree builder, held to 0.15 ns, gave 0.24 to 0.28 ns of register skew after routing. At 7.0 ns that skew comes off 6.76 ns register to register instead of 7.76 ns.
      - medium
-     - The skew is reported with no bound of its own; sign-off's setup and hold slack, timed on the propagated clocks, contain it.
+     - The skew is reported with no bound of its own. Sign-off's setup and hold slack, timed on the propagated clocks, contain it.
      - the skew reported in the speed grade's record
-     - run 75: register clock skew 0.259 ns (release 1.1: 0.277 ns), port-register skew 0.116 ns, clock slew 64.1 ps at most; all 39 slack items pass with it
+     - Run 75 gives a register clock skew of 0.259 ns (release 1.1: 0.277 ns), a port-register skew of 0.116 ns and a clock slew of at most 64.1 ps. All 39 slack items pass with this skew.
    * - S4
-     - The MAC stages at 7.0 ns, with 6.76 ns register to register less derate and skew. None fails in run 61: the worst is +0.341 ns, in the once-a-frame final conversion and rounding.
+     - The MAC stages at 7.0 ns, with 6.76 ns register to register less derate and skew. None fails in run 61. The worst has +0.341 ns, in the once-a-frame final conversion and rounding.
      - low
-     - No change: the MAC keeps Booth radix-4 recoding with carry-save accumulation and the one carry-propagate add once a frame, so no carry chain enters the accumulate loop.
-     - MAC stage slack in run 61; the records of the locked bench
-     - run 61: no MAC endpoint failing, worst +0.341 ns; run 74: met at sign-off, the worst func setup path of the slow corner (+0.146 ns) is the once-a-frame conversion into a mode's total
+     - No change. The MAC keeps Booth radix-4 recoding with carry-save accumulation and a single carry-propagate add once a frame, so no carry chain enters the accumulate loop.
+     - MAC stage slack in run 61, and the records of the locked bench
+     - No MAC endpoint fails in run 61 (worst +0.341 ns). The stages are met at sign-off in run 74, where the worst func setup path of the slow corner (+0.146 ns) is the once-a-frame conversion into a mode's total.
    * - S5
-     - A speed grade under a module name of its own, as the derivative's, does not elaborate in the locked bench of release 1.1, whose dut is ``jerome_wfs``; and the bench's clock defaults to 8.0 ns, so its runs and sign-off's power workload would report power at 125 MHz.
+     - A speed grade under a module name of its own, as for the derivative, does not elaborate in the locked bench of release 1.1, whose dut is ``jerome_wfs``. The bench's clock also defaults to 8.0 ns, so its runs and sign-off's power workload would report power at 125 MHz.
      - medium
      - The module name ``jerome_wfs`` and the ports are kept, and the speed grade's patch changes no bench file. Every bench run and the power workload run with ``+period_ns=7.0``, so power is reported at 142.9 MHz.
      - sign-off's bench check on the speed grade, and the period in its power report
-     - the bench elaborates and 15 of its 16 runs pass at 7.0 ns (runs 64 and 75); run 75: 69.5 mW on the workload (clock 17.3 mW), and the power check states that the workload runs clk_core at 7 ns
+     - The bench elaborates, and 11 of its 12 runs pass at 7.0 ns (runs 64 and 75). Run 75 reports 69.5 mW on the workload (clock 17.3 mW), and its power check states that the workload runs clk_core at 7 ns.
    * - Low
-     - The 1.1 pins are bunched: raw_in over y 1.7 to 277 um of the west edge and raw_out over y 1.7 to 278 um of the east edge. In the 1.1 floorplan the exit registers stood about 2 mm from the raw_out pins, and the raw-frame path was -1.058 ns at 158 endpoints in run 61, against 3.16 ns inside the block at each end. The derivative's rule, one register to a row beside its pin, needs pins spread along the edge.
+     - The 1.1 pins are bunched. raw_in covers y 1.7 to 277 um of the west edge and raw_out covers y 1.7 to 278 um of the east edge. In the 1.1 floorplan the exit registers stood about 2 mm from the raw_out pins. The raw-frame path had -1.058 ns at 158 endpoints in run 61, against 3.16 ns inside the block at each end. The derivative's rule of one register to a row beside its pin needs pins spread along the edge.
      - low
-     - The pins stay as they are (a drop-in part). The 273 entry registers are held in a box 110 x 290 um at the west edge beside raw_in, and the 273 exit registers in a box from x 2700 um to the east edge, y 0 to 452 um, beside raw_out, several to a row. Every input keeps one buffer at its pin.
+     - The pins stay as they are, since the speed grade is a drop-in part. The 273 entry registers are held in a box of 110 x 290 um at the west edge beside raw_in. The 273 exit registers are held, several to a row, in a box beside raw_out that spans x 2700 um to the east edge and y 0 to 452 um. Every input keeps one buffer at its pin.
      - register-to-pin distance of the raw-frame registers on the speed grade's placed layout
-     - run 69: entry registers a median 97 um and at most 164 um from their pins, exit registers a median 271 um and at most 736 um; run 74: raw_out setup +0.684 ns at the slow corner
+     - In run 69 the entry registers lie a median 97 um and at most 164 um from their pins, and the exit registers a median 271 um and at most 736 um. In run 74 raw_out setup has +0.684 ns at the slow corner.

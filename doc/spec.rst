@@ -339,11 +339,17 @@ Each data input keeps the one buffer that stands at its pin: timed placement is 
 Speed grade at 143 MHz
 ----------------------
 
-The speed grade ``jerome_wfs_143`` (release 1.3) is the block's module ``jerome_wfs`` with clk_core at 7.0 ns (142.9 MHz). It keeps the module name and the ports, so a chip netlist that instantiates release 1.1 and the release 1.1 bench take it unchanged. Its sources are those of release 1.1 (rtl/ with eco/eco1.patch) with the speed grade's patch, speedgrade/jerome_wfs_143.patch, which changes no bench file. It is built in build/jerome_wfs_143, by ``make speed-TARGET`` (``make speed-gds``, for example) or ``make DESIGN=jerome_wfs_143 TARGET``. MODES is 8 and the twelve SRAMs are the block's. The planned size is 104,000 synthesized cells.
+The speed grade ``jerome_wfs_143`` (release 1.3) is the block's module ``jerome_wfs`` with clk_core at 7.0 ns (142.9 MHz). Because it keeps the module name and the ports, a chip netlist that instantiates release 1.1 and the release 1.1 bench take it unchanged. It is built from the sources of release 1.1 (rtl/ with eco/eco1.patch) and the patch speedgrade/jerome_wfs_143.patch, which changes no bench file. The build directory is build/jerome_wfs_143, and any target is run with ``make speed-TARGET`` (for example ``make speed-gds``) or ``make DESIGN=jerome_wfs_143 TARGET``. MODES is 8, and the twelve SRAMs are those of the block. The planned size is 104,000 synthesized cells.
 
-Every port keeps the behaviour that this specification and the interface manual give for release 1.1: the frame format, grid, arithmetic, record and slope words, stream rules, frame errors, raw-frame path, ring protocol, address map, ID word, resets and test. What changes is the number of core cycles that some internal steps take: a record is loaded one cycle later, so the record latency is one cycle longer and FRAMES and REC_DROPS count one cycle later; the divider takes eight more cycles, so each slope word is written eight cycles later after its window's close and reconstruction starts eight cycles later (the record nine cycles later in all, below); and every host access to a bank word takes two more core cycles. The raw-frame latency stays exactly two cycles and the frame interval 262,144 cycles.
+Every port keeps the behaviour that this specification and the interface manual give for release 1.1. This covers the frame format, grid, arithmetic, record and slope words, stream rules, frame errors, raw-frame path, ring protocol, address map, ID word, resets and test. What changes is the number of core cycles that some internal steps take:
 
-Clocks and budgets. clk_core is 7.0 ns at the slow corner (1.08 V, 125 C), with hold met at the fast corner; clk_ring is 40 ns in func mode, and both clocks are 20 ns in shift mode. The uncertainty is 0.24 ns for setup and 0.05 ns for hold, with 5% OCV. The port budgets are the block's in ns (pixel input 3.2, raw-frame entry and exit 3.6 each, record and slope ports 4.4 including rec_ready and slope_ready, ring ports 16), because they are the neighbours' clock-to-output and wire, which do not shrink with the core period. Port paths count from the registers' mean clock arrival. What is left inside the block:
+- A record is loaded one cycle later. The record latency is therefore one cycle longer, and FRAMES and REC_DROPS count one cycle later.
+- The divider takes eight more cycles. Each slope word is written eight cycles later relative to its window's close, and reconstruction starts eight cycles later. In all, the record comes nine cycles later (below).
+- Every host access to a bank word takes two more core cycles.
+
+The raw-frame latency stays at exactly two cycles and the frame interval at 262,144 cycles.
+
+Clocks and budgets. clk_core is 7.0 ns at the slow corner (1.08 V, 125 C), and hold is met at the fast corner. clk_ring is 40 ns in func mode, and both clocks are 20 ns in shift mode. The uncertainty is 0.24 ns for setup and 0.05 ns for hold, with 5% OCV. The port budgets keep the block's values in ns, because they are the neighbours' clock-to-output and wire delays, which do not shrink with the core period. They are 3.2 ns at the pixel input, 3.6 ns each at the raw-frame entry and exit, 4.4 ns at the record and slope ports (rec_ready and slope_ready included) and 16 ns at the ring ports. Port paths count from the mean clock arrival at the registers. The time left inside the block is:
 
 =========================================== ========================== ============ ============
 Path                                        Time inside the block      7.0 ns (ns)  8.0 ns, the
@@ -360,7 +366,7 @@ record and slope outputs, register to pin   T - 4.4 - 0.24             2.36     
 
 T is the clk_core period. The ring ports keep 40 - 16 - 0.24 = 23.76 ns.
 
-Trial at 7.0 ns (run 61). Release 1.1's sources were synthesized at 7.0 ns and placed in the 1.1 floorplan, and timed with ideal clocks at the slow corner on estimated wires: WNS -1.058 ns, TNS -436.1 ns, 976 failing endpoints. By class of path:
+Trial at 7.0 ns (run 61). The sources of release 1.1 were synthesized at 7.0 ns, placed in the 1.1 floorplan and timed with ideal clocks at the slow corner on estimated wires. The trial gave a WNS of -1.058 ns and a TNS of -436.1 ns, with 976 failing endpoints. The table gives the result by class of path.
 
 ======================================================== ========= ===============================
 Class                                                    Failing   Worst slack (ns)
@@ -386,17 +392,17 @@ total                                                    976       -1.058
 
 The six rec_ready endpoints are the record and drop event flags, which FRAMES and REC_DROPS count, and four of the record's clock gates.
 
-RTL changes. The speed grade's patch makes three changes, and two more were considered and not made:
+RTL changes. The patch makes the first three changes below. The last two were considered and not made.
 
-- Record load (jw_output_stage, review S1). In release 1.1 rec_ready decided the load of a record in the cycle in which its modes became valid, so it reached the rec_valid register, both event flags and the record's clock gates: 2.70 ns at 8 ns, and a miss of 0.806 ns at 7.0 ns (run 61), against 2.36 ns inside the block. The speed grade keeps the modes' valid a cycle in a register, record_pending, and decides the load in the next cycle from rec_valid alone: the record loads when rec_valid is low, and is dropped and counted in REC_DROPS when rec_valid is high. rec_ready then reaches only the rec_valid register. rec_valid in that cycle already shows whether the previous record left on the edge before it, which is what release 1.1 read from rec_ready, so the records loaded and dropped are exactly those of release 1.1, one cycle later. The modes and the tag hold until the next frame's drain, at least 8,192 cycles later, so a record holds the same values. Cycles added: one of record latency; FRAMES and REC_DROPS count one cycle later. slope_ready needs no change (+0.548 ns in run 61).
-- Host bus stage (new module jw_host_stage, review S2). The host bus from the configuration registers to the bank units failed by up to 0.595 ns at 38 endpoints in the far mode tiles (run 61); the answer back had +0.500 ns. The speed grade puts one register stage midway on the bus, both ways: the request (start, target, address, write enable and write data) and the answer (done, and the OR of every unit's read data, which each unit holds at zero outside its done). jw_config_regs takes the registered answer (bank_done, bank_rdata) instead of ORing the units' answers itself, so its done strobe follows the answer. Cycles added: two core cycles on every host access to a window-table, slope or matrix word, one each way; register and counter accesses do not use the bus and are unchanged. The engine's free slot rule is unchanged, so a host access still waits at most 32 core cycles for its slot at a bank. A ring access takes many core cycles, so nothing changes at the ring port.
-- Divider stage balance (jw_centroid_div). Release 1.1's divider has eight stages of two quotient bits, two dependent 28-bit subtractions a stage, and one path from stage 3 to stage 4 missed by 0.001 ns (run 61). The speed grade takes one quotient bit a stage, 16 stages instead of 8, so a stage holds one 28-bit subtraction; the divisor is still carried through every stage. Cycles added: eight, so Cx then Cy take 19 cycles instead of 11.
-- MACs (review S4): no change. The MAC keeps Booth radix-4 recoding with carry-save accumulation and the one carry-propagate add once a frame, so no carry chain enters the accumulate loop. Its worst stage had +0.341 ns in run 61, in the once-a-frame final conversion and rounding.
-- Slope and threshold broadcast: no clones added, since run 61 showed no such path within 1 ns of failing.
+- Record load (jw_output_stage, review S1). In release 1.1, rec_ready decided the load of a record in the cycle in which its modes became valid. It therefore reached the rec_valid register, both event flags and the record's clock gates. The path took 2.70 ns at 8 ns and missed by 0.806 ns at 7.0 ns (run 61), against 2.36 ns inside the block. The speed grade holds the modes' valid for one cycle in a register (record_pending) and decides the load in the next cycle from rec_valid alone. The record is loaded when rec_valid is low, and is dropped and counted in REC_DROPS when rec_valid is high. rec_ready then reaches only the rec_valid register. In that cycle rec_valid already shows whether the previous record left on the edge before that cycle, which is what release 1.1 read from rec_ready. The records loaded and dropped are therefore exactly those of release 1.1, one cycle later. The modes and the tag hold until the next frame's drain, at least 8,192 cycles later, so a record holds the same values. The change adds one cycle of record latency, and FRAMES and REC_DROPS count one cycle later. slope_ready needs no change (+0.548 ns in run 61).
+- Host bus stage (new module jw_host_stage, review S2). The host bus from the configuration registers to the bank units failed by up to 0.595 ns at 38 endpoints in the far mode tiles (run 61). The answer back had +0.500 ns. The speed grade places one register stage midway on the bus in both directions. It registers the request (start, target, address, write enable and write data) and the answer. The answer carries done and the OR of every unit's read data, which each unit holds at zero outside its done. jw_config_regs takes the registered answer (bank_done, bank_rdata) instead of ORing the units' answers itself, so its done strobe follows the answer. Every host access to a window-table, slope or matrix word takes two more core cycles, one each way. Register and counter accesses do not use the bus and are unchanged. The engine's free slot rule is unchanged, so a host access still waits at most 32 core cycles for its slot at a bank. A ring access takes many core cycles, so nothing changes at the ring port.
+- Divider stage balance (jw_centroid_div). The divider of release 1.1 has eight stages of two quotient bits, with two dependent 28-bit subtractions in each stage. One path from stage 3 to stage 4 missed by 0.001 ns (run 61). The speed grade takes one quotient bit a stage in 16 stages instead of 8, so a stage holds one 28-bit subtraction. The divisor is still carried through every stage. The change adds eight cycles, so Cx then Cy take 19 cycles instead of 11.
+- MACs (review S4), not changed. The MAC keeps Booth radix-4 recoding with carry-save accumulation and a single carry-propagate add once a frame, so no carry chain enters the accumulate loop. Its worst stage had +0.341 ns in run 61, in the once-a-frame final conversion and rounding.
+- Slope and threshold broadcast, not changed. No clones were added, because run 61 showed no such path within 1 ns of failing.
 
-The SRAM read capture is met in the clock tree, not the RTL: the speed grade builds the SRAM clock branch 0.85 ns ahead of the register tree (0.5 ns in the block), since the capture missed by up to 0.587 ns with ideal clocks (run 61). This makes the SRAM inputs' hold repair larger. The register clock skew is reported with no bound of its own (review S3): the block's tree builder, held to 0.15 ns, gave 0.24 to 0.28 ns after routing, and sign-off's setup and hold slack contain the skew.
+The SRAM read capture is met in the clock tree rather than in the RTL. The capture missed by up to 0.587 ns with ideal clocks (run 61), so the speed grade builds the SRAM clock branch 0.85 ns ahead of the register tree (0.5 ns in the block). This makes the hold repair at the SRAM inputs larger. The register clock skew is reported with no bound of its own (review S3). The block's tree builder, held to 0.15 ns, gave 0.24 to 0.28 ns after routing, and the setup and hold slack at sign-off contain the skew.
 
-Record latency. The budget below is planned for a full 32 x 32 grid, from the frame's last beat at the pixel input to rec_valid; its last row is measured. The host stage adds nothing to it.
+Record latency. The budget below is planned for a full 32 x 32 grid and counts from the frame's last beat at the pixel input to rec_valid. Its last row is measured. The host stage adds nothing to it.
 
 =========================================================== ========== ==========================
 Step                                                        Cycles     Change from release 1.1
@@ -413,7 +419,7 @@ measured, bench workload at 7.0 ns                          566        +9 (557 m
 
 The measured 566 cycles are 557 + 1 + 8 and leave 74 cycles of the 640 that the specification allows (Reconstruction and the record).
 
-Floorplan. The speed grade keeps the block's columns, tiles, grid, halos, clock structure (with the SRAM branch's larger lead, above) and outline (die 3160.32 x 1992.06 um). Its pins are release 1.1's, name, layer and rectangle: the floorplan places them from speedgrade/jerome_wfs_143_pins.txt, a table that scripts/pins_from_def.py wrote from the 1.1 final DEF. Those pins are bunched: raw_in over y 1.7 to 277 um of the west edge and raw_out over y 1.7 to 278 um of the east edge (die coordinates). The raw-frame and output registers are therefore held in boxes beside their pins, in core coordinates:
+Floorplan. The speed grade keeps the block's columns, tiles, grid, halos, clock structure and outline (die 3160.32 x 1992.06 um). The clock structure has the larger lead of the SRAM branch described above. The pins are those of release 1.1 in name, layer and rectangle. The floorplan places them from speedgrade/jerome_wfs_143_pins.txt, a table that scripts/pins_from_def.py wrote from the 1.1 final DEF. These pins are bunched. raw_in covers y 1.7 to 277 um of the west edge and raw_out covers y 1.7 to 278 um of the east edge (die coordinates). The raw-frame and output registers are therefore held in boxes beside their pins, given here in core coordinates:
 
 ================ ============================= ===============================================================
 Region           Place (um)                    Contents
@@ -427,13 +433,13 @@ slope output     x 1000 to 1424.48, y 1560 to  the slope output and queue regist
                  1738.04                       bank, which lies between them and the slope pins
 ================ ============================= ===============================================================
 
-The exit box reaches 440 um in from the east edge, since the tile SRAM beside the raw_out pins leaves only a 25 um strip of rows there. In the first layout (run 62) a box of 140 x 452 um at the edge, and a slope box east of the north slope bank, overflowed at global routing: 273 wires had to pass down the strip beside the SRAM, and the 64 slope outputs ran along the 12 um between the bank and the die edge. Placed as above, the exit registers lie a median 271 um and at most 736 um from their pins, and the entry registers a median 97 um and at most 164 um (1.1: 2.16 mm and 0.93 mm, run 69). The host stage was left to the placer, which put its registers at a mean of (1432, 904) um, at the boundary between the middle column and the tiles.
+The exit box reaches 440 um in from the east edge, because the tile SRAM beside the raw_out pins leaves only a 25 um strip of rows there. The first layout (run 62) used a box of 140 x 452 um at the edge and a slope box east of the north slope bank, and both overflowed at global routing. In that layout, 273 wires had to pass down the strip beside the SRAM, and the 64 slope outputs ran along the 12 um between the bank and the die edge. With the boxes above, the exit registers lie a median 271 um and at most 736 um from their pins, and the entry registers a median 97 um and at most 164 um (run 69; the medians of the 1.0 layout, which 1.1 keeps, are 2.16 mm and 0.93 mm). The host stage was left to the placer, which put its registers at a mean position of (1432, 904) um, on the boundary between the middle column and the tiles.
 
-Every input keeps one buffer at its pin, test_mode and scan_in included. test_mode is held by case analysis, so the port buffering gives it no buffer, and the speed grade adds one.
+Every input keeps one buffer at its pin, including test_mode and scan_in. Port buffering gives test_mode no buffer because it is held by case analysis, so the speed grade adds one.
 
-Fanout. Synthesized at 7.0 ns, the band-open flag of the frame control, one register in release 1.1 with 6 loads, drove 37 (the fanout check on run 63's netlists), because synthesis moved it into every bit of the threshold word selects. The speed grade's patch gives it five copies, one for the window table's control and one for each of the four selects (even and odd words, row-0 and next set), and the largest load of any register is then 16 (run 69).
+Fanout. In release 1.1 the band-open flag of the frame control is one register with 6 loads. Synthesized at 7.0 ns, it drove 37 loads (fanout check on the netlists of run 63), because synthesis moved it into every bit of the threshold word selects. The patch gives it five copies, one for the window table's control and one for each of the four selects (even and odd words, row-0 and next set). The largest load of any register is then 16 (run 69).
 
-Timing at placement and after the tree (run 69, the frozen RTL; slow corner, ideal clocks at placement with the SRAM lead applied, then the built tree with the flow's repairs):
+Timing at placement and after the tree. Run 69 timed the frozen RTL, that of commit 82f8ed5, at the slow corner. At placement the clocks are ideal with the SRAM lead applied. After the tree, the timing uses the built tree with the flow's repairs.
 
 ============================= ================ ===================
 Class of path                 Placed (ns)      After the tree (ns)
@@ -450,9 +456,9 @@ divider stages                +0.100           +0.282
 anything else                 -0.857           +0.152
 ============================= ================ ===================
 
-The placed figures come before any timing repair, when the long host and control wires to the tiles carry only the buffers that slew needs; the tree stage's repair closes them, and no endpoint fails after it. The placed timing is therefore not within 5% of the period, though every class is met from the tree on. The frozen RTL is that of commit 82f8ed5.
+The placed figures come before any timing repair, when the long host and control wires to the tiles carry only the buffers needed for slew. The repair in the tree stage closes these paths, and no endpoint fails after it. The placed timing is therefore not within 5% of the period, although every class is met from the tree stage on.
 
-Last repair round. On the routed layout, sign-off found the host stage's answer from the far tile 1 0.187 ns short at the slow corner (run 70), where the flow's own extraction gave +0.327 ns: the OR tree's gates there drive 0.3 pF with 1 ns slews, and sign-off's capacitance, 1.12 times the extraction's at the slow corner, weighs most on such nets. The speed grade's finish stage therefore repairs once more on the parasitics that the hand-off views use, which are sign-off's (flow/extract.tcl on a DEF of the routed database, one file a corner), before the fill. The round resized 57 cells and added 13 buffers (run 73), and sign-off's slack then passes at every corner and mode (run 74).
+Last repair round. On the routed layout, sign-off found the host stage's answer from far tile 1 short by 0.187 ns at the slow corner (run 70), where the flow's own extraction gave +0.327 ns. The gates of the OR tree there drive 0.3 pF with 1 ns slews. Sign-off's capacitance is 1.12 times the extraction's at the slow corner, and it weighs most on such nets. The finish stage of the speed grade therefore repairs once more before the fill, on the parasitics that the hand-off views use. These are sign-off's parasitics, written by flow/extract.tcl from a DEF of the routed database, one file per corner. The round resized 57 cells and added 13 buffers (run 73), and the sign-off slack then passes at every corner and mode (run 74).
 
 =============== ============== ============== ==============
 Run 74 (ns)     slow, 125 C    typical, 25 C  fast, -40 C
@@ -463,4 +469,4 @@ shift setup     +5.167         +6.852         +7.296
 shift hold      +0.201         +0.138         +0.087
 =============== ============== ============== ==============
 
-Verification. The bench of release 1.1, locked for this release, elaborates on the speed grade unchanged, since the module name and ports are kept (review S5). Every bench run and sign-off's power workload run with ``+period_ns=7.0``, so power is reported at 142.9 MHz (69.5 mW, run 75). The bench's host_traffic run fails on the speed grade with ``ERROR at 475331.6 ns: slope word (0, 8) read as 039aa4aeea1c0687``. The bench dates the write of a slope word at the close of its band's last window, while the interface manual (Requests that meet) gives the old frame's word before the window's own write and the new one's after; with the window's close as the date the run passes on the speed grade's RTL (run 64) and on release 1.1's (run 77). The run, and the coverage, mutant and gate-level checks that need it, are listed in tb/pending, and the speed grade is not signed off until the locked bench is corrected (bench notes, 143 MHz speed grade).
+Verification. The bench of release 1.1 is locked for this release. It elaborates on the speed grade unchanged, because the module name and ports are kept (review S5). Every bench run and the power workload of sign-off run with ``+period_ns=7.0``, so power is reported at 142.9 MHz (69.5 mW, run 75). The host_traffic run of the bench fails on the speed grade with ``ERROR at 475331.6 ns: slope word (0, 8) read as 039aa4aeea1c0687``. The bench dates the write of a slope word at the close of the last window in its band. The interface manual (Requests that meet) instead gives the old frame's word before the window's own write and the new frame's word after it. With the window's close as the date, the run passes on the RTL of the speed grade (run 64) and of release 1.1 (run 77). The run is listed in tb/pending, together with the coverage, mutant and gate-level checks that need it. The speed grade is not signed off until the locked bench is corrected (Bench runs, 143 MHz speed grade).
