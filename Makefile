@@ -634,24 +634,45 @@ signoff-speed: speed-gds
 	exit $$status
 
 # the whole sign-off on layouts rebuilt from this checkout: the released DEFs of 1.0, 1.1 and 1.2 first,
-# then the four configurations (1.0, the ECO that ships as 1.1, the derivative and the speed grade), the
-# own scripts on the ECO's, the derivative's and the speed grade's layouts and their hand-off views;
-# every step runs, and the target fails if any of them failed
+# then the four configurations (1.0, the ECO that ships as 1.1, the derivative and the speed grade), two
+# at a time, then the own scripts on the ECO's, the derivative's and the speed grade's layouts and their
+# hand-off views, side by side, since each has its own build folder; every step runs, and the target
+# fails if any of them failed
 SIGNOFF_FLAGS ?=
+SIGNOFF_RUNS := full eco1 m3 speed
+signoff_config_full := $(SIGNOFF_CONFIG)
+signoff_config_eco1 := $(ECO_CONFIG)
+signoff_config_m3 := $(M3_CONFIG)
+signoff_config_speed := $(SPEED_CONFIG)
+
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_RUNS)) release-checks-eco1 release-checks-m3 release-checks-speed
+
+$(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:
+	signoff run $(signoff_config_$*) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
+
+release-checks-eco1:
+	@status=0; \
+	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) eco1-bench-row0 || status=1; \
+	$(MAKE) -j3 views test-view-checks || status=1; \
+	exit $$status
+
+release-checks-m3:
+	@status=0; \
+	$(MAKE) m3-verify || status=1; \
+	$(MAKE) m3-bench-row0 || status=1; \
+	$(M3_MAKE) -j3 views test-view-checks || status=1; \
+	exit $$status
+
+release-checks-speed:
+	@status=0; \
+	$(MAKE) speed-verify || status=1; \
+	$(SPEED_MAKE) -j3 views test-view-checks || status=1; \
+	exit $$status
 
 signoff: gds eco1-gds m3-gds speed-gds
 	@status=0; \
 	$(MAKE) released-defs released-defs-test || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco1 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(M3_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/m3 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(SPEED_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/speed $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco1-checks || status=1; \
-	$(MAKE) eco1-bench-row0 || status=1; \
-	$(MAKE) -j3 views test-view-checks || status=1; \
-	$(MAKE) m3-verify || status=1; \
-	$(MAKE) m3-bench-row0 || status=1; \
-	$(M3_MAKE) -j3 views test-view-checks || status=1; \
-	$(MAKE) speed-verify || status=1; \
-	$(SPEED_MAKE) -j3 views test-view-checks || status=1; \
+	$(MAKE) -k -j2 $(addprefix signoff-run-,$(SIGNOFF_RUNS)) || status=1; \
+	$(MAKE) -k -j3 release-checks-eco1 release-checks-m3 release-checks-speed || status=1; \
 	exit $$status
