@@ -1,7 +1,7 @@
 Jerome-WFS release notes
 ========================
 
-This manual gives the history of each signed-off release of Jerome-WFS, newest first, then the project's own scripts that ``make signoff`` runs after the sign-off command, and continuous integration. Every figure names the run that measured it; the runs are listed in the run table, and each run that decided something has a record of its own. Release 1.1 (``jerome_wfs_eco1``) is the version of the block that ships, and release 1.2 adds the three-mode derivative ``jerome_wfs_m3``. The README gives their targets against the figures of runs 48 and 57, what is open and the known weaknesses.
+This manual gives the history of each signed-off release of Jerome-WFS, newest first, then the project's own scripts that ``make signoff`` runs after the sign-off command, and continuous integration. Every figure names the run that measured it; the runs are listed in the run table, and each run that decided something has a record of its own. Release 1.1 (``jerome_wfs_eco1``) is the version of the block that ships, release 1.2 adds the three-mode derivative ``jerome_wfs_m3``, and release 1.3 the 143 MHz speed grade ``jerome_wfs_143``, which is released without sign-off because one run of the locked bench fails on the bench's own rule. The README gives their targets against the figures of runs 48, 57 and 75, what is open and the known weaknesses.
 
 Files are named as they were at each release. The pending list, signoff/pending at the releases, has been tb/pending since commit 3c0103c.
 
@@ -106,7 +106,7 @@ The outline was fixed from the frozen netlist at 62% starting utilization (run 9
 Own scripts
 -----------
 
-``make signoff`` runs the sign-off command and then the project's own scripts, on the ECO's layout and the patched RTL since release 1.1, and on the derivative's layout and RTL since release 1.2 (``make m3-verify``, ``make m3-bench-row0`` and its views). Each of them has failed once on a damaged input in its own test, and all passed on the 1.0 layout in runs 39 and 40, on the ECO's in runs 48 and 57 and on the derivative's in run 57:
+``make signoff`` runs the sign-off command and then the project's own scripts, on the ECO's layout and the patched RTL since release 1.1, on the derivative's layout and RTL since release 1.2 (``make m3-verify``, ``make m3-bench-row0`` and its views), and on the speed grade's since release 1.3 (``make speed-verify`` and its views). Each of them has failed once on a damaged input in its own test, and all passed on the 1.0 layout in runs 39 and 40, on the ECO's in runs 48 and 57, on the derivative's in run 57 and on the speed grade's in run 76:
 
 =============================== ======================================================= ==========================
 Script                          Holds                                                   Test on a damaged input
@@ -128,16 +128,19 @@ scripts/check_views.py          the hand-off views against the layout, as above 
 ``make eco-cones-test``         the cone comparison of the ECO finds nothing to change  the two 1.0 netlists, which
                                 where nothing changed                                   must give no changed cone
 ``make released-defs``          the rebuilt 1.0 and 1.1 final DEFs equal those of runs  a DEF with one coordinate
-                                47 and 48                                               changed
+                                47 and 48, and 1.2's that of run 65                     changed
+scripts/pins_from_def.py        the speed grade's signal pins equal release 1.1's in    a pin moved in a copy of
+                                name, layer and rectangle, and the pin table equals     the table
+                                the rebuilt 1.1 layout's pins (``make check-pins``)
 =============================== ======================================================= ==========================
 
-On the derivative the floorplan check also holds every matrix bank to its tile's column and row (tested with a bank moved off its tile). scripts/cells_by_unit.py, scripts/region_density.py and scripts/register_pin_distance.py are measurements for the records, with no bound to judge.
+On the derivative and the speed grade the floorplan check also holds every matrix bank to its tile's column and row (tested with a bank moved off its tile). The speed grade's equivalence test turns a NAND2 before rec_valid into a NOR2, since no AND2 of its netlist lies near a one-bit output's register and the checker found no trace behind a data word within its time (run 76). scripts/cells_by_unit.py, scripts/region_density.py, scripts/register_pin_distance.py and scripts/endpoint_classes.py are measurements for the records, with no bound to judge; the last stops on an unparsed line.
 
 The latency and frame-interval targets are measured by the bench and judged by the sign-off command's goals, so no own script repeats them. The SDC sets no slew limit on clock paths, so there is no own clock-pin slew check; the sign-off command's electrical and clocks checks pass with a worst clock slew of 64.7 ps. The block is flat, so there is no timing across a hierarchy to check.
 
 Continuous integration
 ----------------------
 
-``make ci`` is what continuous integration runs (``.ci/run`` installs the packages first). It runs the model's self-test, then the sign-off command's lock, design and bench checks of 1.0 and its lock, design, bench, coverage and mutant checks of the ECO beside the 1.0 flow at full size through detailed routing. Then come the early sign-off on the placed layout, the project's floorplan, fanout, routing and cone comparison checks of the 1.0 layout with their tests, the ECO and its GDS, and the patched bench's row-0 set check with its test. Last, the sign-off layout and timing checks of the ECO's layout (placement, macros, grid, slack) run beside its own checks: routing, TopMetal2, fanout, the equivalence proof against the patched RTL and the two gate-level runs, each with its test on damaged input. The constraint checks are left to the early run, since the ECO changes no constraint, port or register, and the hand-off views to ``make signoff``. Since release 1.2 the derivative's lock, design, bench, coverage and mutant checks, its flow at full size through detailed routing with the routing check, its early run, its floorplan check and its equivalence proof run beside them (``make ci-m3``).
+``make ci`` is what continuous integration runs (``.ci/run`` installs the packages first). It runs the model's self-test, then the sign-off command's lock, design and bench checks of 1.0 and its lock, design, bench, coverage and mutant checks of the ECO beside the 1.0 flow at full size through detailed routing. Then come the early sign-off on the placed layout, the project's floorplan, fanout, routing and cone comparison checks of the 1.0 layout with their tests, the ECO and its GDS, and the patched bench's row-0 set check with its test. Last, the sign-off layout and timing checks of the ECO's layout (placement, macros, grid, slack) run beside its own checks: routing, TopMetal2, fanout, the equivalence proof against the patched RTL and the two gate-level runs, each with its test on damaged input. The constraint checks are left to the early run, since the ECO changes no constraint, port or register, and the hand-off views to ``make signoff``. Since release 1.2 the derivative's lock, design, bench, coverage and mutant checks, its flow at full size through detailed routing with the routing check, its early run, its floorplan check and its equivalence proof run beside them (``make ci-m3``). Since release 1.3 the speed grade's do too, with its pin comparison (``make ci-speed``); its bench, coverage and mutant items that tb/pending lists end open, which CI accepts.
 
-A CI run from a clean checkout took 12 and 13 minutes beside a sign-off or a DRC run (runs 46 and 49), and 18 minutes with the derivative beside the release run of 1.2 and a DRC run (run 58) and 14 minutes alone (run 59).
+A CI run from a clean checkout took 12 and 13 minutes beside a sign-off or a DRC run (runs 46 and 49), and 18 minutes with the derivative beside the release run of 1.2 and a DRC run (run 58) and 14 minutes alone (run 59). With the speed grade it took 18 minutes beside a sign-off run (run 72).
