@@ -634,10 +634,11 @@ signoff-speed: speed-gds
 	exit $$status
 
 # the whole sign-off on layouts rebuilt from this checkout: the released DEFs of 1.0, 1.1 and 1.2 first,
-# then the four configurations (1.0, the ECO that ships as 1.1, the derivative and the speed grade), two
-# at a time, then the own scripts on the ECO's, the derivative's and the speed grade's layouts and their
-# hand-off views, side by side, since each has its own build folder; every step runs, and the target
-# fails if any of them failed
+# then the four configurations (1.0, the ECO that ships as 1.1, the derivative and the speed grade) one
+# after another, then the own scripts on the ECO's, the derivative's and the speed grade's layouts and
+# their hand-off views, side by side, since each has its own build folder; every step runs, and the
+# target fails if any of them failed. Two sign-offs at a time ran out of the machine's 48 GB in their
+# DRC and were killed (run 79).
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUNS := full eco1 m3 speed
 signoff_config_full := $(SIGNOFF_CONFIG)
@@ -673,6 +674,6 @@ release-checks-speed:
 signoff: gds eco1-gds m3-gds speed-gds
 	@status=0; \
 	$(MAKE) released-defs released-defs-test || status=1; \
-	$(MAKE) -k -j2 $(addprefix signoff-run-,$(SIGNOFF_RUNS)) || status=1; \
+	$(MAKE) -k $(addprefix signoff-run-,$(SIGNOFF_RUNS)) || status=1; \
 	$(MAKE) -k -j3 release-checks-eco1 release-checks-m3 release-checks-speed || status=1; \
 	exit $$status
