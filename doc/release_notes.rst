@@ -5,6 +5,60 @@ This manual gives the history of each signed-off release of Jerome-WFS, newest f
 
 Files are named as they were at each release. The pending list, signoff/pending at the releases, has been tb/pending since commit 3c0103c.
 
+Release 1.3
+-----------
+
+Version 1.3 adds the 143 MHz speed grade ``jerome_wfs_143`` and leaves the released layouts as they were: ``make`` still rebuilds 1.0, 1.1 and 1.2 to the final DEFs of runs 47, 48 and 65, which runs 60 and 65 showed on this machine before the speed grade's layouts and ``make signoff`` shows again at its start. The speed grade is released without sign-off. It meets its clocks at every corner and mode and passes every check of sign-off but those that run the locked bench's host_traffic run, which fails on the bench's own dating of a slope word's write (below).
+
+Run 79, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 9d87e03 with an empty build folder, beside the project's checkout so that the lock was compared, rebuilt the four layouts and ran for 99 minutes. ``make released-defs`` found the 1.0, 1.1 and 1.2 final DEFs equal to those of runs 47, 48 and 65, and its test failed a DEF with one coordinate changed. That commit ran the sign-offs two at a time, and the machine's 48 GB ran out in their DRC: the kernel killed the sign-offs of 1.0, 1.1 and 1.2. Their layouts are the released files. Run 81 then ran the sign-off of 1.1, the layout that ships, alone in the same clone with the release bars: ``SIGNOFF PASS jerome_wfs_eco1: 31 passed; not applicable: rebuilt, levels, faults``. Run 82 did the same for 1.2: ``SIGNOFF PASS jerome_wfs_m3: 30 passed; not applicable: frozen, rebuilt, levels, faults``. The sign-off of 1.0 was not repeated; its final DEF is byte-identical to release 1.0's, and 1.1 is that layout with the ECO. Commit d4c0bcf runs the sign-offs one after another again. The speed grade's sign-off ended on its open items alone::
+
+    SIGNOFF FAIL jerome_wfs_143 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim;
+    not applicable: frozen, rebuilt, levels, faults
+
+Its record check found the 17 figures that run 78 recorded. The own scripts and the hand-off views of 1.1, 1.2 and 1.3 then passed, each test failing on its damaged input. Continuous integration's script passed on a clean clone of commit d4c0bcf in 18 minutes (run 80).
+
+The 143 MHz speed grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``jerome_wfs_143`` is the block's module ``jerome_wfs`` at 7.0 ns on clk_core, with release 1.1's pins (name, layer and rectangle), outline, port budgets in ns and latencies in cycles, as a drop-in part for the same chip slot (specification, Speed grade at 143 MHz). Its sources are those of release 1.1 with the patch speedgrade/jerome_wfs_143.patch, which changes no bench file. ``make DESIGN=jerome_wfs_143 TARGET`` or ``make speed-TARGET`` runs any flow or check target on it, in build/jerome_wfs_143.
+
+.. image:: layout_143.png
+   :width: 560
+
+The trial at 7.0 ns (run 61: the 1.1 sources synthesized at 7.0 ns and placed in the 1.1 floorplan) failed at 976 endpoints, by up to 1.058 ns. Each cause was fixed where it lay:
+
+=============================================== ============ ====================================== ===============
+Cause (run 61)                                  Fix          What                                   Cycles added
+=============================================== ============ ====================================== ===============
+SRAM read capture, 768 endpoints, -0.587 ns     clock tree   SRAM branch built 0.85 ns ahead        none
+raw-frame exit, 158 endpoints, -1.058 ns        floorplan    registers beside their bunched pins    none
+host bus out, 38 endpoints, -0.595 ns           RTL          register stage midway, both ways       host access +2
+rec_ready, 6 endpoints, -0.806 ns               RTL          record loaded from registered state    record +1
+divider stage 3 to 4, -0.001 ns                 RTL          one quotient bit a stage, 16 stages    record +8
+band-open flag, 37 loads (run 68)               RTL          five copies                            none
+host stage's answer, -0.187 ns at sign-off      flow         last repair round on sign-off's        none
+(run 70)                                                     parasitics
+=============================================== ============ ====================================== ===============
+
+The record latency is 566 cycles (557 + 1 + 8, goal at most 640). The netlist that the RTL was frozen at (commit 82f8ed5) has 101,936 cells and 12 SRAMs, 98.0% of the planned 104,000, against 101,331 in the trial. Sign-off on the layout of run 73 (run 75, release bars; the figures recorded by run 78):
+
+=============== ============== ============== ==============
+Run 75 (ns)     slow, 125 C    typical, 25 C  fast, -40 C
+=============== ============== ============== ==============
+func setup      +0.146         +1.099         +1.541
+func hold       +0.201         +0.138         +0.087
+shift setup     +5.167         +6.852         +7.296
+shift hold      +0.201         +0.138         +0.087
+=============== ============== ============== ==============
+
+Power on the workload at 142.9 MHz is 69.5 mW (clock 17.3 mW), static IR drop 0.048% on VDD and 0.093% on VSS, register clock skew 0.259 ns, DRC 0 of 590 rules and LVS clean. The views check found the speed grade's hand-off views as for the block: the constraints within 0.66 ps of the source's on every port, the timing models within 9 ps of the flat layout and the abstract's 1,267 pins equal to the final DEF's (run 76).
+
+The bench of release 1.1 is locked for this release. Its host_traffic run fails on the speed grade::
+
+    ERROR at 475331.6 ns: slope word (0, 8) read as 039aa4aeea1c0687
+
+The bench dates a slope word's write at the close of its band's last window, and the interface manual (Requests that meet) at the window's own write; one host read falls between the two. With the window's close, host_traffic passes on the speed grade (run 64) and on release 1.1 (run 77). The correction for the locked bench is given in the bench notes (Bench runs, 143 MHz speed grade). tb/pending lists host_traffic and the checks that need every run to pass (coverage, mutants and the gate-level host_traffic runs), so the speed grade's sign-off ends open and, under the release bars, fails on those items alone.
+
 Release 1.2
 -----------
 

@@ -103,4 +103,16 @@ Run  Commit            What                                            Stage rea
 75   dd92a11           whole sign-off on run 73, release bars          25 pass; bench items and record   +0.146 sign-off              0              +0.087     none      0           r15_speed_grade.rst
                                                                        fail
 76   a4beb8b           own checks and their tests on run 73            pass after two test fixes         n/a                          n/a            n/a        n/a       n/a         r15_speed_grade.rst
+77   a4beb8b           1.1's bench with window-close dating in a copy, pass                              n/a                          n/a            n/a        n/a       n/a         r15_speed_grade.rst
+                       host_traffic on 1.1
+78   d7d1009           speed grade's figures recorded; a release run   17 figures recorded               +0.146 sign-off              0              +0.087     none      n/a         r15_speed_grade.rst
+                       with --record refused first
+79   9d87e03           make signoff --release, clean clone of 9d87e03, released DEFs equal; 1.0, 1.1,    +0.146 sign-off (143)        0              +0.087     none      0           r15_speed_grade.rst
+                       sign-offs two at a time                         1.2 sign-offs killed (memory);
+                                                                       1.3 fails on open items
+80   d4c0bcf           CI script on a clean clone of d4c0bcf           CI, pass in 18 minutes            +0.146 flow (143)            0              +0.086     none      0           r15_speed_grade.rst
+81   9d87e03           1.1 sign-off alone in run 79's clone, release   sign-off, PASS                    +0.448 sign-off              0              +0.068     none      0           r15_speed_grade.rst
+                       bars
+82   9d87e03           1.2 sign-off alone in run 79's clone, release   sign-off, PASS                    +0.553 sign-off              0              +0.071     none      0           r15_speed_grade.rst
+                       bars
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================

@@ -128,3 +128,46 @@ shift hold      +0.201         +0.138         +0.087
 The worst func setup path at the slow corner is a MAC's once-a-frame conversion into its total; raw_out keeps +0.684 ns. Power on the workload is 69.5 mW at 142.9 MHz (clock 17.3 mW), and the power check states that the workload runs clk_core at 7 ns. Static IR drop 0.048% on VDD and 0.093% on VSS; register clock skew 0.259 ns (release 1.1: 0.277 ns), port-register skew 0.116 ns, clock slew 64.1 ps at most, clk_core latency 2.69 ns at the slow corner; 101,936 synthesized cells (98.0% of the plan) and 127,780 placed, 68.5% utilization.
 
 Own scripts (run 76) on the same layout: the floorplan and scan check, the pin comparison against the table and of the table against the rebuilt 1.1 layout, routing (no marker, no open net, flow slack +0.146 / +0.086 ns), TopMetal2 empty, fanout (16 loads at most on the final netlist), the equivalence proof of the routed netlist (EQUIVALENT with a checked certificate), the scan shift through all 16 chains and the reset from unknown all passed. Two of their tests first damaged nothing and were mended: the pin test edited a DEF whose pin records span lines, so it now moves a pin in a copy of the table; and the equivalence test's AND2 lay behind a data word, where the checker ended without an answer (exit 2) after 12 minutes, so the speed grade's test swaps a NAND2 before rec_valid, which it finds. Every test then failed on its damaged input.
+
+Recording the figures (run 78)
+------------------------------
+
+A first release run of commit a4beb8b with ``SIGNOFF_FLAGS="--release --record"`` stopped each sign-off at once::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+Its ``make released-defs`` found the 1.0, 1.1 and 1.2 final DEFs equal to those listed. Run 78 then recorded the speed grade's 17 main figures with ``--record`` on run 73's layout, with the checks that give them (bench, size, placement, routing, power, slack, the constraint checks and goals; 19 minutes), and commit 9d87e03 holds them in runs/signoff.csv. A whole run started beside it with the kit's extra DRC rules was stopped once the figures were written: of the six rule sets only the maximal set had ended, with no marker (724 s); the others were not completed, and the release bars leave them out.
+
+Release run (run 79)
+--------------------
+
+Run 79 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 9d87e03 with an empty build folder, beside the project's checkout so that the lock was compared (99 minutes). It rebuilt the four layouts, and ``make released-defs`` found the 1.0, 1.1 and 1.2 final DEFs equal to those listed (runs 47, 48 and 65); its test failed a DEF with one coordinate changed. The speed grade's final DEF is the same file as run 73's.
+
+That commit ran the sign-offs two at a time, to fit the release run into the session. Each block-sized sign-off holds about 13 GB and its DRC up to 15 GB more, and the kernel's out-of-memory killer stopped the sign-offs of 1.0, 1.1 and 1.2 in their DRC::
+
+    Out of memory: Killed process 24235 (python3) total-vm:17558248kB, anon-rss:12894896kB
+    make[1]: *** [Makefile:651: signoff-run-eco1] Killed
+    make[1]: *** [Makefile:651: signoff-run-full] Killed
+    make[1]: *** [Makefile:651: signoff-run-m3] Killed
+
+Commit d4c0bcf runs them one after another again. The speed grade's sign-off ended as in run 75, but for the record, which it now found as recorded::
+
+    SIGNOFF FAIL jerome_wfs_143 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim;
+    not applicable: frozen, rebuilt, levels, faults
+
+The own scripts then passed on the ECO's, the derivative's and the speed grade's layouts, each test failing on its damaged input: floorplan and scan checks, the pin comparison, routing, TopMetal2, fanout, equivalence, the scan shift and the reset from unknown, both row-0 checks, and the three sets of hand-off views with their checks.
+
+Run 81 then ran the sign-off of 1.1, the layout that ships, alone in the same clone and build folder with the release bars, in 34 minutes::
+
+    SIGNOFF PASS jerome_wfs_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Its record check found the recorded figures as recorded, and its lock check the locked limits unchanged. Run 82 did the same for the derivative, in 22 minutes::
+
+    SIGNOFF PASS jerome_wfs_m3: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its record check found the figures recorded at release 1.2 (run 55), on the final DEF that run 65 rebuilt, which release 1.2 had not hashed. The sign-off of 1.0 was not repeated: its final DEF is byte-identical to release 1.0's, and 1.1 is that layout with the ECO.
+
+Continuous integration (run 80)
+-------------------------------
+
+Run 72 ran ``.ci/run`` on a clean clone of commit f549a4a with an empty HOME and build folder, beside a sign-off run, and passed in 18 minutes. Run 80 ran it on a clean clone of commit d4c0bcf, beside run 81, and passed in 17 minutes 44 seconds. The speed grade's part (``make ci-speed``) ran its lock, design, bench, coverage and mutant checks (open on the rows of tb/pending, which CI accepts), its flow through detailed routing with the routing check, its early run, its floorplan check, the pin comparison and its equivalence proof.
