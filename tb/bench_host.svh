@@ -172,7 +172,7 @@
     host_check(address, matrix_copy[512 * 6 + 9]);
   endtask
 
-  // the word of the latest frame whose band closed before the request, or of any frame whose band closed during it
+  // the word of the latest frame whose window closed before the request, or of any frame whose window closed during it
   task automatic check_slope_read(input int row, input int column);
     logic [63:0] data;
     longint issued, answered, close;
@@ -183,7 +183,8 @@
     answered = core_cycle;
     for (int frame = 0; frame < TRAFFIC_FRAMES; frame++)
       if (items_started > traffic_items[frame]) begin
-        close = item_start_cycle[traffic_items[frame]] + last_beat(row);
+        close = item_start_cycle[traffic_items[frame]] + (grid_y0 + row * grid_py + 63) * 128
+              + (grid_x0 + column * grid_px + 63) / 16;
         if (close + 64 < issued) latest = frame;
         else if (close <= answered) begin
           any = 1'b1;
