@@ -244,11 +244,11 @@ m3-bench-sim: m3-src
 	    BENCH_BUILD=build/tb_sim BENCH_DUT=jerome_wfs_m3
 
 # the released layouts, rebuilt from this checkout, against the final DEFs of releases 1.0 and 1.1
-# (runs 47 and 48) and of 1.2 as rebuilt in run 65, whose hash release 1.2 did not commit;
-# the test damages one coordinate of a copy, which the comparison must find
+# (runs 47 and 48), of 1.2 as rebuilt in run 65, whose hash release 1.2 did not commit, and of 1.3
+# (runs 73 and 79, found again in run 83); the test damages one coordinate of a copy, which the comparison must find
 .PHONY: released-defs released-defs-test
 
-released-defs: $(FLOW)/final.def $(ECO_FLOW)/final.def m3-final
+released-defs: $(FLOW)/final.def $(ECO_FLOW)/final.def m3-final speed-final
 	sha256sum -c flow/released_defs.sha256
 
 released-defs-test: $(FLOW)/final.def
