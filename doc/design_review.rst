@@ -174,32 +174,32 @@ The plan's speed-grade section was reviewed against the requirements, the plan a
      - At 7.0 ns, rec_ready and slope_ready have 7.0 - 4.4 - 0.24 = 2.36 ns inside the block. rec_ready decided the record's load in the cycle in which the modes became valid, so it reached the rec_valid register, the record and drop event flags and the record's clock gates. The path took 2.70 ns at 8 ns. In run 61 it had -0.806 ns at six endpoints (the two event flags and four record clock gates). slope_ready had +0.548 ns.
      - high
      - The record loads one cycle after its modes are valid (register record_pending), and rec_valid alone decides the load. The record is loaded when rec_valid is low, and dropped and counted when it is high. rec_ready reaches only the rec_valid register. Loads and drops are those of release 1.1, one cycle later. The record latency grows by one cycle, and FRAMES and REC_DROPS count one cycle later. The record registers are held along the north edge, and the slope output registers under the north slope bank, below the slope pins. slope_ready needs no RTL change.
-     - slack of rec_ready and slope_ready at the first placement (runs 61 and 62), and the locked bench of release 1.1
-     - In runs 69 and 74, rec_ready and slope_ready have +0.264 ns placed, +0.361 ns after the tree and +1.099 ns at sign-off's typical corner, where slope_ready's path is the worst func setup path, and are met at the slow one. The bench workload gives a record latency of 566 cycles.
+     - slack of rec_ready and slope_ready at the first placement (runs 61 and 62), and the locked bench
+     - In runs 69 and 74, rec_ready and slope_ready have +0.264 ns placed, +0.361 ns after the tree and +1.099 ns at sign-off's typical corner, where slope_ready's path is the worst func setup path, and are met at the slow one. On the corrected bench of release 1.3.1 all twelve runs pass in Verilator and at gate level (runs 85 and 88), and the workload gives a record latency of 566 cycles. Mutant 28 of sign-off's draw, in rec_valid's logic, is caught (run 85).
    * - S2
      - The host bus at 7.0 ns. From the configuration registers to the host registers of the far mode tiles it had -0.595 ns at 38 endpoints in run 61. The answer back had +0.500 ns.
      - high
      - One register stage midway on the host bus in both directions (jw_host_stage). It registers the request, and the answer as the OR of the units' read data with their done. jw_config_regs takes the registered answer. Every host access to a bank word takes two more core cycles. The 32-cycle free slot rule and the ring port are unchanged.
      - host bus slack at the first placement (runs 61 and 62), and the host_traffic and resets runs of the locked bench
-     - In run 70 the answer from far tile 1 missed by 0.187 ns at sign-off. The finish stage's repair round on sign-off's parasitics closed it (run 73), and all 39 slack items pass in run 74. host_traffic fails on the bench's slope-read dating rule, not on the host stage (``ERROR at 475331.6 ns: slope word (0, 8) read as 039aa4aeea1c0687``). The run is listed in tb/pending and passes with the window-close dating (run 64). resets passes.
+     - In run 70 the answer from far tile 1 missed by 0.187 ns at sign-off. The finish stage's repair round on sign-off's parasitics closed it (run 73), and all 39 slack items pass in runs 74 and 88. In release 1.3 host_traffic failed on the bench's slope-read dating rule, not on the host stage (``ERROR at 475331.6 ns: slope word (0, 8) read as 039aa4aeea1c0687``). On the corrected bench of release 1.3.1 host_traffic and resets pass in Verilator and at gate level (runs 85 and 88), and the four host-stage mutants of three draws are caught (runs 85 and 86). Default mutant 7, a stream that takes the even slope bank ahead of a waiting host read, is caught by host_traffic on 1.1 but not on the speed grade, because the host stage moves the random reads. It stands in tb/pending with the bench change that catches it (run 87).
    * - S3
      - A bound of its own on the register clock skew would fail. The block's tree builder, held to 0.15 ns, gave 0.24 to 0.28 ns of register skew after routing. At 7.0 ns that skew comes off 6.76 ns register to register instead of 7.76 ns.
      - medium
      - The skew is reported with no bound of its own. Sign-off's setup and hold slack, timed on the propagated clocks, contain it.
      - the skew reported in the speed grade's record
-     - Run 75 gives a register clock skew of 0.259 ns (release 1.1: 0.277 ns), a port-register skew of 0.116 ns and a clock slew of at most 64.1 ps. All 39 slack items pass with this skew.
+     - Runs 75 and 88 give a register clock skew of 0.259 ns (release 1.1: 0.277 ns), a port-register skew of 0.116 ns and a clock slew of at most 64.1 ps. All 39 slack items pass with this skew.
    * - S4
      - The MAC stages at 7.0 ns, with 6.76 ns register to register less derate and skew. None fails in run 61. The worst has +0.341 ns, in the once-a-frame final conversion and rounding.
      - low
      - No change. The MAC keeps Booth radix-4 recoding with carry-save accumulation and a single carry-propagate add once a frame, so no carry chain enters the accumulate loop.
      - MAC stage slack in run 61, and the records of the locked bench
-     - No MAC endpoint fails in run 61 (worst +0.341 ns). The stages are met at sign-off in run 74, where the worst func setup path of the slow corner (+0.146 ns) is the once-a-frame conversion into a mode's total.
+     - No MAC endpoint fails in run 61 (worst +0.341 ns). The stages are met at sign-off in runs 74 and 88, where the worst func setup path of the slow corner (+0.146 ns) is the once-a-frame conversion into a mode's total. The records of the corrected bench match in every run (runs 85 and 88). Two carry-save mutants of the review draws survive the locked bench here and on 1.1, because the record's rounding hides them; they stand in tb/pending with a test that catches them (runs 91 and 92).
    * - S5
      - A speed grade under a module name of its own, as for the derivative, does not elaborate in the locked bench of release 1.1, whose dut is ``jerome_wfs``. The bench's clock also defaults to 8.0 ns, so its runs and sign-off's power workload would report power at 125 MHz.
      - medium
      - The module name ``jerome_wfs`` and the ports are kept, and the speed grade's patch changes no bench file. Every bench run and the power workload run with ``+period_ns=7.0``, so power is reported at 142.9 MHz.
      - sign-off's bench check on the speed grade, and the period in its power report
-     - The bench elaborates, and 11 of its 12 runs pass at 7.0 ns (runs 64 and 75). Run 75 reports 69.5 mW on the workload (clock 17.3 mW), and its power check states that the workload runs clk_core at 7 ns.
+     - The bench elaborates, and on the corrected bench of release 1.3.1 all 12 runs pass at 7.0 ns (runs 85 and 88; 11 of 12 in release 1.3, runs 64 and 75). Run 88 reports 69.5 mW on the workload (clock 17.3 mW), and its power check states that the workload runs clk_core at 7 ns.
    * - Low
      - The 1.1 pins are bunched. raw_in covers y 1.7 to 277 um of the west edge and raw_out covers y 1.7 to 278 um of the east edge. In the 1.1 floorplan the exit registers stood about 2 mm from the raw_out pins. The raw-frame path had -1.058 ns at 158 endpoints in run 61, against 3.16 ns inside the block at each end. The derivative's rule of one register to a row beside its pin needs pins spread along the edge.
      - low

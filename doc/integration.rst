@@ -232,7 +232,7 @@ The 16 scan chains hold 424 to 930 flops each (chain 15 on clk_ring). Power on t
 143 MHz speed grade
 -------------------
 
-``jerome_wfs_143`` (release 1.3) is the block's module ``jerome_wfs`` with clk_core at 7.0 ns (142.9 MHz). It is built from the RTL of release 1.1 with the speed grade's patch (specification, Speed grade at 143 MHz). Its ports, outline (die 3160.32 x 1992.06 um) and abstract are those of release 1.1. So are its pins in name, layer and rectangle, which are placed from a table written from the 1.1 final DEF. The speed grade therefore takes the same slot in the chip, and the chip netlist that instantiates release 1.1 takes it unchanged. The pin table under Outline and pins applies as it stands. ``make speed-views`` writes the hand-off views from the speed grade's own layout to build/jerome_wfs_143/flow/views, with the same files and checks as for the block.
+``jerome_wfs_143`` (release 1.3, signed off in release 1.3.1) is the block's module ``jerome_wfs`` with clk_core at 7.0 ns (142.9 MHz). It is built from the RTL of release 1.1 with the speed grade's patch (specification, Speed grade at 143 MHz). Its ports, outline (die 3160.32 x 1992.06 um) and abstract are those of release 1.1. So are its pins in name, layer and rectangle, which are placed from a table written from the 1.1 final DEF. The speed grade therefore takes the same slot in the chip, and the chip netlist that instantiates release 1.1 takes it unchanged. The pin table under Outline and pins applies as it stands. ``make speed-views`` writes the hand-off views from the speed grade's own layout to build/jerome_wfs_143/flow/views, with the same files and checks as for the block.
 
 Every port outcome is that of release 1.1. The items that concern the chip compare as follows:
 
@@ -262,4 +262,4 @@ Timing. The timing models and hand-off constraints of the speed grade are writte
 
 Latency and host. As in release 1.1, the raw-frame latency is exactly two cycles and the frame interval is 262,144 cycles. A record comes nine core cycles later than in release 1.1, one cycle in the record load and eight in the divider. The record latency for a full grid is therefore 566 cycles, against 557. FRAMES and REC_DROPS count a record or a drop one cycle later. A host access to a window-table, slope or matrix word takes two more core cycles inside the block, one each way through the host stage. Register and counter accesses are unchanged. A ring access spans many core cycles and a response has no fixed latency, so the ring protocol and its outcomes are those of release 1.1. The minimum reset length stays 120 ns with the func clocks. The host's wait of 40 core cycles after a core reset is 280 ns at 7.0 ns.
 
-Test, power and supply. The 16 scan chains, their ends and the shift mode are those of the block. The chain lengths come from the speed grade's scan stitch (build/jerome_wfs_143/flow/reports/scan_chains.txt). Power on the workload at 142.9 MHz is taken from sign-off's power check on the speed grade's layout, with every bench run at 7.0 ns. It is 69.5 mW at the typical corner, of which the clock takes 17.3 mW (run 75), against 60.3 mW at 125 MHz in release 1.1. The supplies are on TopMetal1 as in the block, and TopMetal2 is left to the chip (a goal of the speed grade's sign-off). The static IR drop is held to the same 3% per rail.
+Test, power and supply. The 16 scan chains, their ends and the shift mode are those of the block. The chain lengths come from the speed grade's scan stitch (build/jerome_wfs_143/flow/reports/scan_chains.txt). Power on the workload at 142.9 MHz is taken from sign-off's power check on the speed grade's layout, with every bench run at 7.0 ns. It is 69.5 mW at the typical corner, of which the clock takes 17.3 mW (runs 75 and 88), against 60.3 mW at 125 MHz in release 1.1. The supplies are on TopMetal1 as in the block, and TopMetal2 is left to the chip (a goal of the speed grade's sign-off). The static IR drop is held to the same 3% per rail.

@@ -469,4 +469,4 @@ shift setup     +5.167         +6.852         +7.296
 shift hold      +0.201         +0.138         +0.087
 =============== ============== ============== ==============
 
-Verification. The bench of release 1.1 is locked for this release. It elaborates on the speed grade unchanged, because the module name and ports are kept (review S5). Every bench run and the power workload of sign-off run with ``+period_ns=7.0``, so power is reported at 142.9 MHz (69.5 mW, run 75). The host_traffic run of the bench fails on the speed grade with ``ERROR at 475331.6 ns: slope word (0, 8) read as 039aa4aeea1c0687``. The bench dates the write of a slope word at the close of the last window in its band. The interface manual (Requests that meet) instead gives the old frame's word before the window's own write and the new frame's word after it. With the window's close as the date, the run passes on the RTL of the speed grade (run 64) and of release 1.1 (run 77). The run is listed in tb/pending, together with the coverage, mutant and gate-level checks that need it. The speed grade is not signed off until the locked bench is corrected (Bench runs, 143 MHz speed grade).
+Verification. The speed grade runs the block's locked bench. It elaborates unchanged, because the module name and ports are kept (review S5). Every bench run and the power workload of sign-off run with ``+period_ns=7.0``, so power is reported at 142.9 MHz (69.5 mW, run 88). In release 1.3 the bench dated the write of a slope word at the close of the last window in its band, where the interface manual (Requests that meet) gives the old frame's word before the window's own write and the new frame's word after it, and host_traffic failed on the speed grade (``ERROR at 475331.6 ns: slope word (0, 8) read as 039aa4aeea1c0687``). The bench of release 1.3.1 dates the write at the window's own close, and every run passes on the speed grade in Verilator and at gate level (runs 85 and 88). The speed grade is signed off on it (Bench runs, 143 MHz speed grade).
