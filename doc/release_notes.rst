@@ -1,9 +1,37 @@
 Jerome-WFS release notes
 ========================
 
-This manual gives the history of each signed-off release of Jerome-WFS, newest first, then the project's own scripts that ``make signoff`` runs after the sign-off command, and continuous integration. Every figure names the run that measured it; the runs are listed in the run table, and each run that decided something has a record of its own. Release 1.1 (``jerome_wfs_eco1``) is the version of the block that ships, release 1.2 adds the three-mode derivative ``jerome_wfs_m3``, and release 1.3 the 143 MHz speed grade ``jerome_wfs_143``, which is released without sign-off because one run of the locked bench fails on the bench's own rule. The README gives their targets against the figures of runs 48, 57 and 75, what is open and the known weaknesses.
+This manual gives the history of each signed-off release of Jerome-WFS, newest first, then the project's own scripts that ``make signoff`` runs after the sign-off command, and continuous integration. Every figure names the run that measured it; the runs are listed in the run table, and each run that decided something has a record of its own. Release 1.1 (``jerome_wfs_eco1``) is the version of the block that ships, release 1.2 adds the three-mode derivative ``jerome_wfs_m3``, and release 1.3 the 143 MHz speed grade ``jerome_wfs_143``, released without sign-off because one run of the locked bench failed on the bench's own rule. Release 1.3.1 signs the speed grade off on the corrected bench. The README gives their targets against the figures of runs 48, 57 and 93, what is open and the known weaknesses.
 
 Files are named as they were at each release. The pending list, signoff/pending at the releases, has been tb/pending since commit 3c0103c.
+
+Release 1.3.1
+-------------
+
+Version 1.3.1 signs off the speed grade, whose RTL and layout are those of release 1.3, and changes no released layout. The lock of this release corrects the bench: check_slope_read dates a slope word's write at its own window's close, ``(grid_y0 + row * grid_py + 63) * 128 + (grid_x0 + column * grid_px + 63) / 16`` beats after the frame's start, as the interface manual (Requests that meet) does. The derivative's patch carried the same correction. It was rebased onto the corrected bench without it and gives the same derivative sources as before.
+
+On the corrected bench every bench run, coverage item and mutant bar passes for 1.0, 1.1 and 1.2 (run 84) and for the speed grade, with its gate-level runs (run 85). The five rows that the dating rule had put in tb/pending were removed. The speed grade's coverage and mutants ran for the first time, and 16 mutants of three draws fell in the lines of its patch, of which one survived, an equivalent one. Five survivors of the speed grade's draws could be caught by a port test that the locked bench lacks. They stand in tb/pending under keys of the project's own, and the bench notes (Bench runs, 143 MHz speed grade) give the change for the locked bench that catches them, with its runs (runs 87, 91 and 92).
+
+Run 93, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 6854b77 with an empty build folder, beside the project's checkout so that the lock was compared, rebuilt the four layouts. ``make released-defs`` found all four final DEFs equal to their releases', the speed grade's to release 1.3's (runs 73 and 79), whose hash joined flow/released_defs.sha256. The four sign-offs ran one after another, followed by the own scripts and hand-off views of 1.1, 1.2 and 1.3, all in 100 minutes::
+
+    SIGNOFF PASS jerome_wfs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jerome_wfs_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS jerome_wfs_m3: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jerome_wfs_143: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+=================== =========== =========== =========== ======== ====== ==========
+Run 93              func setup  func hold   shift setup Power    Skew   DRC, LVS
+                    slow (ns)   fast (ns)   slow (ns)   (mW)     (ns)
+=================== =========== =========== =========== ======== ====== ==========
+1.0                 +0.445      +0.068      +5.077      60.3     0.277  0, clean
+1.1 (ECO)           +0.448      +0.068      +5.077      60.3     0.277  0, clean
+1.2 (derivative)    +0.553      +0.071      +5.839      53.4     0.201  0, clean
+1.3 (speed grade)   +0.146      +0.087      +5.167      69.5     0.259  0, clean
+=================== =========== =========== =========== ======== ====== ==========
+
+The speed grade's figures are those of release 1.3, because its layout is the same file. Its hold slack at the fast corner is +0.087 ns, its static IR drop 0.048% on VDD and 0.093% on VSS, and LVS compared 253,267 instances, 129,133 nets and 1,267 ports.
+
+The 17 main figures of the speed grade were recorded by run 89, a ``--record`` run of its own, and equal those that run 78 recorded. The kit's extra DRC rules ran to the end on the speed grade's GDS in run 90, a DRC of its own without the release bars: 862 rules, no marker, in 57 minutes. Its first attempt, beside the release run, was stopped to leave that run its memory. Continuous integration's script passed on a clean clone of commit 6854b77 in 15 minutes (run 94, beside run 90), and the speed grade's function checks passed in it with no open item.
 
 Release 1.3
 -----------
@@ -195,6 +223,6 @@ The latency and frame-interval targets are measured by the bench and judged by t
 Continuous integration
 ----------------------
 
-``make ci`` is what continuous integration runs (``.ci/run`` installs the packages first). It runs the model's self-test, then the sign-off command's lock, design and bench checks of 1.0 and its lock, design, bench, coverage and mutant checks of the ECO beside the 1.0 flow at full size through detailed routing. Then come the early sign-off on the placed layout, the project's floorplan, fanout, routing and cone comparison checks of the 1.0 layout with their tests, the ECO and its GDS, and the patched bench's row-0 set check with its test. Last, the sign-off layout and timing checks of the ECO's layout (placement, macros, grid, slack) run beside its own checks: routing, TopMetal2, fanout, the equivalence proof against the patched RTL and the two gate-level runs, each with its test on damaged input. The constraint checks are left to the early run, since the ECO changes no constraint, port or register, and the hand-off views to ``make signoff``. Since release 1.2 the derivative's lock, design, bench, coverage and mutant checks, its flow at full size through detailed routing with the routing check, its early run, its floorplan check and its equivalence proof run beside them (``make ci-m3``). Since release 1.3 the speed grade's do too, with its pin comparison (``make ci-speed``); its bench, coverage and mutant items that tb/pending lists end open, which CI accepts.
+``make ci`` is what continuous integration runs (``.ci/run`` installs the packages first). It runs the model's self-test, then the sign-off command's lock, design and bench checks of 1.0 and its lock, design, bench, coverage and mutant checks of the ECO beside the 1.0 flow at full size through detailed routing. Then come the early sign-off on the placed layout, the project's floorplan, fanout, routing and cone comparison checks of the 1.0 layout with their tests, the ECO and its GDS, and the patched bench's row-0 set check with its test. Last, the sign-off layout and timing checks of the ECO's layout (placement, macros, grid, slack) run beside its own checks: routing, TopMetal2, fanout, the equivalence proof against the patched RTL and the two gate-level runs, each with its test on damaged input. The constraint checks are left to the early run, since the ECO changes no constraint, port or register, and the hand-off views to ``make signoff``. Since release 1.2 the derivative's lock, design, bench, coverage and mutant checks, its flow at full size through detailed routing with the routing check, its early run, its floorplan check and its equivalence proof run beside them (``make ci-m3``). Since release 1.3 the speed grade's do too, with its pin comparison (``make ci-speed``). Its bench, coverage and mutant items ended open in release 1.3 and pass since release 1.3.1.
 
-A CI run from a clean checkout took 12 and 13 minutes beside a sign-off or a DRC run (runs 46 and 49), and 18 minutes with the derivative beside the release run of 1.2 and a DRC run (run 58) and 14 minutes alone (run 59). With the speed grade it took 18 minutes beside a sign-off run (run 72).
+A CI run from a clean checkout took 12 and 13 minutes beside a sign-off or a DRC run (runs 46 and 49), and 18 minutes with the derivative beside the release run of 1.2 and a DRC run (run 58) and 14 minutes alone (run 59). With the speed grade it took 18 minutes beside a sign-off run (run 72), and 15 minutes beside a DRC run in release 1.3.1 (run 94).

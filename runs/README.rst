@@ -115,4 +115,23 @@ Run  Commit            What                                            Stage rea
                        bars
 82   9d87e03           1.2 sign-off alone in run 79's clone, release   sign-off, PASS                    +0.553 sign-off              0              +0.071     none      0           r15_speed_grade.rst
                        bars
+83   dd92a11           speed grade rebuilt after the lock's bench      final DEF equal to runs 73 and 79 +0.146 flow (143)            0              +0.086     none      0           r16_release_1_3_1.rst
+                       correction
+84   fdfa2b8           function checks of 1.0, 1.1 and 1.2 on the      all pass                          n/a                          n/a            n/a        n/a       n/a         r16_release_1_3_1.rst
+                       corrected bench
+85   fdfa2b8           speed grade's function and gate-level checks on all pass; mutants 28 of 30, 19 of n/a                          n/a            n/a        n/a       n/a         r16_release_1_3_1.rst
+                       the corrected bench                             20
+86   fdfa2b8           speed grade's mutants, seeds 1 and 2            27 of 30 and 25 of 30             n/a                          n/a            n/a        n/a       n/a         r16_release_1_3_1.rst
+87   fdfa2b8           default mutant 7 by hand; bench with even-      survives the locked bench, caught n/a                          n/a            n/a        n/a       n/a         r16_release_1_3_1.rst
+                       column reads in a copy                          by the copy
+88   77f530a           make signoff-speed, release bars                sign-off, PASS                    +0.146 sign-off              0              +0.087     none      0           r16_release_1_3_1.rst
+89   77f530a           speed grade's figures recorded                  17 figures, unchanged             +0.146 sign-off              0              +0.087     none      n/a         r16_release_1_3_1.rst
+90   77f530a           the kit's extra DRC rules on the speed grade's  DRC, pass in 57 minutes           n/a                          n/a            n/a        n/a       n/a         r16_release_1_3_1.rst
+                       GDS
+91   fdfa2b8           survivors of seeds 1 and 2 by hand; the same    five need a bench change; same    n/a                          n/a            n/a        n/a       n/a         r16_release_1_3_1.rst
+                       seeds on 1.1                                    survivors on 1.1
+92   77f530a           bench change for the five survivors, in copies  passes on 1.0, 1.1, 1.3; fails on n/a                          n/a            n/a        n/a       n/a         r16_release_1_3_1.rst
+                                                                       each mutant
+93   6854b77           make signoff --release, clean clone of 6854b77  four sign-offs PASS in 100 min    +0.146 sign-off (143)        0              +0.087     none      0           r16_release_1_3_1.rst
+94   6854b77           CI script on a clean clone of 6854b77           CI, pass in 15 minutes            +0.146 flow (143)            0              +0.086     none      0           r16_release_1_3_1.rst
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================
