@@ -134,4 +134,5 @@ Run  Commit            What                                            Stage rea
                                                                        each mutant
 93   6854b77           make signoff --release, clean clone of 6854b77  four sign-offs PASS in 100 min    +0.146 sign-off (143)        0              +0.087     none      0           r16_release_1_3_1.rst
 94   6854b77           CI script on a clean clone of 6854b77           CI, pass in 15 minutes            +0.146 flow (143)            0              +0.086     none      0           r16_release_1_3_1.rst
+95   0de06d0           CI script on a clean clone of 0de06d0           CI, pass in 11 minutes            +0.146 flow (143)            0              +0.086     none      0           r16_release_1_3_1.rst
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================

@@ -1,4 +1,4 @@
-Runs 83 to 94: the speed grade signed off, release 1.3.1
+Runs 83 to 95: the speed grade signed off, release 1.3.1
 ========================================================
 
 Release 1.3 left the speed grade one step short of sign-off: host_traffic of the locked bench failed on the bench's own dating of a slope word's write, and coverage, mutants and the gate-level runs could not pass without it. The lock of release 1.3.1 carries the correction given in the bench notes (check_slope_read dates the write at the window's own close). Nothing else in the lock changed. The speed grade's RTL and layout are those of release 1.3.
@@ -81,3 +81,5 @@ Continuous integration (run 94)
 -------------------------------
 
 Run 94 ran ``.ci/run`` on a clean clone of commit 6854b77 with an empty HOME and build folder, beside run 90, and passed in 14 minutes 34 seconds. The speed grade's part (``make ci-speed``) passed its design, bench, coverage and mutant checks with no open item, and its flow, routing check, early run, floorplan check, pin comparison and equivalence proof. The lock checks reported N/A, because the clone has no locked folder beside it.
+
+Run 95 ran the same script on a clean clone of commit 0de06d0, which records the release, and passed in 10 minutes 44 seconds alone. The commits after 6854b77 change only documents and records.
