@@ -138,7 +138,7 @@ The numbers are the hand-off constraints' -max values at each corner: an input's
 Resets
 ------
 
-rst_core_n and rst_ring_n are asynchronous and active low. In func mode each is released through a two-flop synchronizer in its own domain and also reaches the other domain through two more flops. Each must be held low for at least three clk_ring periods and three clk_core periods with both clocks running, which is 120 ns with the func mode clocks. The two resets are independent: either may be asserted alone, both may be asserted together, and they may be released in either order. No port accepts a transfer while the logic behind it is in reset. After a core reset the host should wait 40 core cycles before the first pix_sof, since the window table's row-0 thresholds are reloaded in that time.
+rst_core_n and rst_ring_n are asynchronous and active low. In func mode each is released through a two-flop synchronizer in its own domain and also reaches the other domain through two more flops. Each must be held low for at least three clk_ring periods and three clk_core periods with both clocks running, which is 120 ns with the func mode clocks. The two resets are independent: either may be asserted alone, both may be asserted together, and they may be released in either order. No port accepts a transfer while the logic behind it is in reset. The specification (Accesses across a reset) gives the edge on which each reset ends and the first transfer accepted after it. The host should wait 40 core cycles after rst_core_n rises before the first pix_sof, because the window table's row-0 thresholds are reloaded in that time.
 
 In test (test_mode high) the synchronizers are bypassed and the reset pins drive the flops' resets directly, bounded at 10 ns in shift mode.
 
@@ -260,6 +260,6 @@ static IR drop, VDD and VSS         0.080% and 0.098% (run 48)     0.048% and 0.
 
 Timing. The timing models and hand-off constraints of the speed grade are written from its own func constraints (constraints/jerome_wfs_143_func.sdc) at 7.0 ns, with the block's uncertainty and derates. The views of release 1.1 therefore must not be used for it. As for the block, the budgets count from the mean clock arrival at the registers (Clocks, Port budgets). Each number in the hand-off constraints is a budget plus or minus the arrival at the reference register. These numbers, the clock latencies and spread, and the pin capacitances come from the speed grade's own layout and views. The figures given above for release 1.1 do not carry over. The chip's neighbours at the block's ports keep the budgets in ns that they had, which now fall within a 7.0 ns period.
 
-Latency and host. As in release 1.1, the raw-frame latency is exactly two cycles and the frame interval is 262,144 cycles. A record comes nine core cycles later than in release 1.1, one cycle in the record load and eight in the divider. The record latency for a full grid is therefore 566 cycles, against 557. FRAMES and REC_DROPS count a record or a drop one cycle later. A host access to a window-table, slope or matrix word takes two more core cycles inside the block, one each way through the host stage. Register and counter accesses are unchanged. A ring access spans many core cycles and a response has no fixed latency, so the ring protocol and its outcomes are those of release 1.1. The minimum reset length stays 120 ns with the func clocks. The host's wait of 40 core cycles after a core reset is 280 ns at 7.0 ns.
+Latency and host. As in release 1.1, the raw-frame latency is exactly two cycles and the frame interval is 262,144 cycles. A record comes nine core cycles later than in release 1.1, one cycle in the record load and eight in the divider. The record latency for a full grid is therefore 566 cycles, against 557. FRAMES and REC_DROPS count a record or a drop one cycle later. A host access to a window-table, slope or matrix word takes two more core cycles inside the block, one each way through the host stage. Register and counter accesses are unchanged. A ring access spans many core cycles and a response has no fixed latency, so the ring protocol and its outcomes are those of release 1.1. The minimum reset length stays 120 ns with the func clocks. The host's wait of 40 core cycles after rst_core_n rises is 280 ns at 7.0 ns.
 
 Test, power and supply. The 16 scan chains, their ends and the shift mode are those of the block. The chain lengths come from the speed grade's scan stitch (build/jerome_wfs_143/flow/reports/scan_chains.txt). Power on the workload at 142.9 MHz is taken from sign-off's power check on the speed grade's layout, with every bench run at 7.0 ns. It is 69.5 mW at the typical corner, of which the clock takes 17.3 mW (runs 75 and 88), against 60.3 mW at 125 MHz in release 1.1. The supplies are on TopMetal1 as in the block, and TopMetal2 is left to the chip (a goal of the speed grade's sign-off). The static IR drop is held to the same 3% per rail.

@@ -60,7 +60,7 @@ terminator        63:0     all ones, with slope_last
 Ring packets
 ------------
 
-The ring carries 32-bit words on valid-only links, with no backpressure. A packet is three words on consecutive valid cycles: a header and two data words (data bits 31 to 0, then 63 to 32). An idle cycle (ring_in_valid low) always lies between packets from different senders, and it restarts the node's word count, so a packet cut short is not taken for a request. The header holds:
+The ring carries 32-bit words on valid-only links, with no backpressure. A packet is three words on consecutive valid cycles: a header and two data words (data bits 31 to 0, then 63 to 32). Packets may follow one another without an idle cycle. An idle cycle (ring_in_valid low) restarts the node's word count, so a packet cut short is not taken for a request. The header holds:
 
 ========= ================================================
 Bits      Field
@@ -84,7 +84,11 @@ ERROR        11    node                   the request's data words
 
 A response carries the node's own address and the request's word address. A packet whose kind is WRITE or READ and whose node address is NODE_ID is taken by the node; every other packet passes through. Passing packets are delayed by two ring cycles, or by up to two more while a response is being inserted.
 
-The node holds one access at a time. A request that arrives while an access is in flight, meaning from the request's last word until its response has been sent, is answered with BUSY in its own three slots, so no host write is lost silently. While the core is in reset, or the core's reset has not yet reached the ring half of the bridge, every request is answered with ERROR in its own slots. A request that is taken leaves its slots empty. Its response (WRITE_ACK, READ_DATA, or ERROR for an address that does not exist or a write to a read-only word) is inserted later: it starts only in a cycle with no incoming word and with the node's pass-through buffer empty, and words that arrive while it is sent wait in that buffer, which holds three words. A response can therefore wait for as long as the ring is busy without an idle cycle.
+The node holds one access at a time. A request that arrives while an access is in flight, meaning from the request's last word until its response has been sent, is answered with BUSY in its own three slots, so no host write is lost silently. A request that is taken leaves its slots empty. Its response (WRITE_ACK, READ_DATA, or ERROR for an address that does not exist or a write to a read-only word) is inserted later. It starts only in a cycle with no incoming word and with the node's pass-through buffer empty, and words that arrive while it is sent wait in that buffer, which holds three words. A response can therefore wait for as long as the ring is busy without an idle cycle. It may directly follow a complete passing packet, and the next passing packet may directly follow it, but it never directly follows a packet cut short. The idle cycle after a packet cut short is passed on, so the next node also sees that packet as cut short.
+
+Across a core reset, requests to the node are answered with ERROR in their own slots for a span of clk_ring edges. A request comes on the clk_ring edge that samples its header at ring_in. A request that comes on the first or second edge after rst_core_n falls is taken. It is answered with ERROR, or made after the reset and answered with its own response. Every request that comes from the third edge after rst_core_n falls up to the second edge after the core reset ends is answered with ERROR in its own slots. In func mode the core reset ends on the second clk_core edge after rst_core_n rises (specification, Accesses across a reset). With the functional clocks the last request answered in place therefore comes on the second or third clk_ring edge after the pin rises, and a request on the fourth or a later edge is taken. These counts hold when every synchronizer samples cleanly, as in simulation. In silicon a sample can be one edge late, which can move either end of the span one clk_ring edge later.
+
+The words of a packet cut short pass through unchanged, except those of a cut WRITE or READ to this node. The node removes such a packet while it is free. While an access is in flight the packet passes with BUSY as its kind, and while requests are answered with ERROR across a core reset it passes with ERROR as its kind.
 
 Address map
 -----------
@@ -128,9 +132,11 @@ a response due while packets pass           the response waits for an idle input
                                             passing packets and the response all leave complete
 host write to a grid register and pix_sof   the write applies to a frame whose pix_sof arrives 4 or more
                                             cycles after the write; within 3 cycles the order is free
-host write to a threshold and the frame     see the specification, Window table: rows r >= 1 from the load at
-                                            band r - 1's opening, row 0 from band 0's opening; the order is
-                                            free only against that instant
+host write to a threshold and the frame     see the specification, Window table. Row r >= 1 is loaded from
+                                            band r - 1's opening, and the order is free from that instant
+                                            until the row's load ends, at most 40 cycles later. Row 0 is
+                                            taken at band 0's opening, and the order is free only against
+                                            that instant
 host write to a reference or valid bit      applies to a window if it reaches the bank before the window's
 and the window's close                      close; the order is free against that instant
 host write to a matrix word during          the write takes the next free slot; the frame uses the new word

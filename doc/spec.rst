@@ -91,7 +91,7 @@ Two cases force both slopes to zero:
 - I = 0. A window with no light above threshold has no centroid, and it is taken to sit on its reference (Gx = Gy = 0). Its stored intensity is 0.
 - The window's valid bit is 0. The whole slope word is 0, intensity included.
 
-The slope word of window (r, c) is 64 bits: I in bits 63 to 36, Gy in bits 35 to 18, Gx in bits 17 to 0. It is written to slope bank ``c mod 2`` at address ``16 r + c / 2`` (integer division) when band r closes.
+The slope word of window (r, c) is 64 bits: I in bits 63 to 36, Gy in bits 35 to 18, Gx in bits 17 to 0. It is written to slope bank ``c mod 2`` at address ``16 r + c / 2`` (integer division) when the window closes, on the 20th clk_core edge after the edge that samples the window's closing beat at the pixel input (the 28th in the speed grade).
 
 Window table
 ------------
@@ -106,7 +106,7 @@ Thresholds come from three register sets of 32 thresholds, one for each window c
 
 When band 0 opens (the first beat of row y0 after pix_sof), the open set takes the row-0 set. When band r >= 1 opens, the open set takes the next set. Each time band r opens with r + 1 < ny, the next set starts to load row r + 1 from the table (16 reads of each bank, which end within 40 cycles while the band lasts at least 8,192). The row-0 set is loaded from the table after a core reset and is updated by every host write to a row-0 table word, in the cycle the write reaches the bank.
 
-So a table write for row r >= 1 takes effect in a frame if it reaches the bank before band r - 1 opens, and a write to row 0 takes effect if it reaches the bank before band 0 opens. References and valid bits are read when each window is drained (below), so a write takes effect for a window if it reaches the bank before that window's band closes. Outside these rules the order of a host write and a frame in flight is free: the frame then uses either the old or the new word, never a mixture within one window.
+So a table write for row r >= 1 takes effect in a frame if it reaches the bank before band r - 1 opens, and a write to row 0 takes effect if it reaches the bank before band 0 opens. References and valid bits are read when each window is drained (below), so a write takes effect for a window if it reaches the bank before that window closes. Outside these rules the order of a host write and a frame in flight is free: the frame then uses either the old or the new word, never a mixture within one window.
 
 Frame processing
 ----------------
@@ -128,29 +128,32 @@ Reconstruction reads addresses ``16 r + k`` for r = 0 to ny - 1 and k = 0 to 15,
 
 computed exactly (45-bit two's complement, 25 fraction bits, which cannot overflow since the magnitude of S is below 2^43). The mode value is S / 2^13 rounded to the nearest integer, ties to the even integer, as a signed 32-bit number with 12 fraction bits. It cannot overflow.
 
-The record is 272 bits: mode m in bits 32 m + 31 to 32 m for m < MODES, zero in the slots of modes MODES to 7, and the shot tag in bits 271 to 256. It is offered on rec_data with rec_valid and leaves on a cycle with rec_valid and rec_ready both high. rec_valid and rec_data then hold until that cycle. For a full 32 x 32 grid rec_valid rises within 640 cycles of the frame's last beat at the pixel input.
+The record is 272 bits: mode m in bits 32 m + 31 to 32 m for m < MODES, zero in the slots of modes MODES to 7, and the shot tag in bits 271 to 256. It is offered on rec_data with rec_valid and leaves on a cycle with rec_valid and rec_ready both high. rec_valid and rec_data then hold until that cycle. For any grid, rec_valid rises within 29 + 16 ny + ny / 2 cycles of the beat that closes the frame's last window (38 + 16 ny + ny / 2 in the speed grade). For a full 32 x 32 grid, whose last window closes on the frame's last beat, that is 557 cycles (566 in the speed grade), so rec_valid rises within 640 cycles of the frame's last beat at the pixel input.
 
 If a record is still waiting when the next frame's record is ready, the new record is dropped and REC_DROPS counts it. The waiting record stays as it was.
 
 Slope stream
 ------------
 
-When reconstruction ends, the frame's slope words are streamed on slope_data in the order (r, c) = (0, 0), (0, 1), ..., (0, nx - 1), (1, 0), ..., (ny - 1, nx - 1), one word a transfer, with slope_last on the last. A transfer is a cycle with slope_valid and slope_ready both high, and slope_valid, slope_last and slope_data hold until it happens. A stream starts only when the previous one has ended.
+When reconstruction ends, the frame's slope words are streamed on slope_data in the order (r, c) = (0, 0), (0, 1), ..., (0, nx - 1), (1, 0), ..., (ny - 1, nx - 1), one word a transfer, with slope_last on the last. A transfer is a cycle with slope_valid and slope_ready both high, and slope_valid, slope_last and slope_data hold until it happens. A stream starts once reconstruction has ended and the previous stream's last word has been taken.
 
-The stream reads the slope banks in cycles that reconstruction and the slope unit leave free. When the slope unit writes a slope bank while a stream has words not yet read from the banks, the stream is cut: the words already read are still sent (the stream reads ahead of the consumer by at most five words, one in the output register and four in a buffer), then a terminator word of all ones with slope_last set ends it, and SLOPE_CUTS counts it. No window's intensity can be all ones, so the terminator cannot be taken for a slope word. A stream that has not yet started when it would be cut is dropped whole, with no terminator, and counted too. So a slope stream held back across the next frame ends at that frame's first slope write, and that frame's own stream follows.
+The stream reads the slope banks in cycles that reconstruction and the slope unit leave free. A stream held back by slope_ready still reads ahead until five words wait, one in the output register and four in a buffer. When the slope unit writes a slope bank while a stream has words not yet read from the banks, the stream is cut. The words already read are still sent, then a terminator word of all ones with slope_last set ends it, and SLOPE_CUTS counts it. A stream that is cut before it has read a word sends the terminator alone. No window's intensity can be all ones, so the terminator cannot be taken for a slope word. A stream that has not yet started when it would be cut is dropped whole, with no terminator, and counted too.
+
+A stream of five words or fewer therefore reads all its words while it is held back, and a slope write cuts it only if it comes before the stream has read them. A longer stream held back across the next frame is cut at that frame's first slope write, and that frame's own stream follows.
 
 Frame errors
 ------------
 
-A frame is open from its pix_sof to its 262,144th beat or the next pix_sof, whichever comes first.
+A frame is open from its pix_sof to its 262,144th beat or the next pix_sof, whichever comes first. A frame ignored for its grid is never open.
 
 ================================ ================================================================
 Case                             Outcome
 ================================ ================================================================
-pix_sof while a frame is open    the open frame is short: SHORT_FRAMES counts it; its open band is
-with fewer than 262,144 beats    abandoned, bands already closed keep their slopes, and no record
-                                 or stream follows unless its last window had already closed.
-                                 The new frame starts normally.
+pix_sof while a frame is open    the open frame is short, and SHORT_FRAMES counts it. Its open
+with fewer than 262,144 beats    band is abandoned. Windows already closed keep their slopes, also
+                                 in the band that is abandoned. No record or stream follows unless
+                                 its last window had already closed. The new frame starts
+                                 normally.
 beats after the 262,144th and    dropped; DROP_BEATS counts each beat, and LONG_FRAMES counts
 before the next pix_sof          the frame once
 beats with no frame open         dropped and counted in DROP_BEATS (after a core reset, before
@@ -191,7 +194,7 @@ rst_core_n and rst_ring_n are asynchronous, active low, and released through a t
      - Keeps
    * - rst_core_n alone
      - Every core register: the configuration registers (to their reset values), counters, frame and band state, accumulators, pipelines, reconstruction, record and stream, and the core half of the bridge. An access in flight is answered with ERROR.
-     - SRAM contents. The ring node, which passes packets through and answers packets to this node with ERROR until the core is out of reset.
+     - SRAM contents. The ring node, which passes packets through and answers requests to this node with ERROR in their own slots (interface manual, Ring packets).
    * - rst_ring_n alone
      - The ring node and the ring half of the bridge, and the core half's request tracking. A request that the core half has already taken is still made, but its response is discarded.
      - Every core register, the frame in flight, records and streams.
@@ -204,11 +207,13 @@ The ring node registers ring_in and then its start flag, so the ring half passes
 The held request loads only on the passing edge, and the held response only on the edge on which an access ends. Neither is touched by a reset, so a request or a response that has crossed just before a reset is read intact. With every sample taken cleanly, as in simulation, the outcomes are:
 
 - A ring reset that begins after the third clk_core edge following the passing edge lets the request be taken and made as it was sent. One that begins earlier stops it. Either synchronizer can sample one edge late, so in silicon a reset that begins after the second and up to the fourth such edge can go either way. The response to a request that was taken is discarded.
-- A core reset that begins after the access has ended lets the ring half answer with the access's own result (WRITE_ACK, READ_DATA with the word read, or ERROR) if the acknowledge reaches the ring half ahead of the reset, so that the ring half has taken the response before it sees the reset. Otherwise, and for every access that has not ended when the reset begins, the answer is ERROR. An access that ended with ERROR is therefore always answered with ERROR.
+- A core reset that begins after the access has ended lets the ring half answer with the access's own result (WRITE_ACK, READ_DATA with the word read, or ERROR) if the acknowledge reaches the ring half ahead of the reset, so that the ring half has taken the response before it sees the reset. Otherwise, and for every access that has not ended when the reset begins, the answer is ERROR. An access that ended with ERROR is therefore always answered with ERROR. A write that is in flight in the core when a core reset begins may or may not be made.
 
 The core half reads the held request at most six clk_core periods after the passing edge: one to its first sample, one more for a metastable sample, and four to the take. After a ring reset the ring half passes a new request no sooner than the reset's minimum length (at least three clk_core periods) plus six clk_ring periods (one to release its synchronizer and five to take a three-word request and pass it). The held request therefore stays until it is read while 3 Tcore + 6 Tring >= 6 Tcore, that is for any clk_ring period of at least half a clk_core period. The specification sets the bound at one clk_core period. The held response needs no bound, because it loads again only when another access ends, and the ring half has taken the response or aborted before it passes another request.
 
-While its logic is in reset no port accepts a transfer: beats and raw words are ignored, rec_valid, slope_valid and raw_out_valid are low, and during a ring reset ring_in is ignored and ring_out_valid is low. The first beat, word or packet in the first cycle after a reset ends is accepted normally. After a core reset the row-0 threshold set is reloaded from the table within 40 cycles; a frame that starts earlier uses the thresholds of the reload as far as it got, so the host should wait 40 cycles after a core reset before the first pix_sof.
+While its logic is in reset no port accepts a transfer: beats and raw words are ignored, rec_valid, slope_valid and raw_out_valid are low, and during a ring reset ring_in is ignored and ring_out_valid is low. A reset ends on the second rising edge of its domain's clock after its pin rises (when the pin rises, in test_mode), so the first transfer accepted is the one sampled on the third edge (the first, in test_mode). A request to the ring node is still answered with ERROR up to the second clk_ring edge after a core reset ends (interface manual, Ring packets).
+
+The row-0 threshold set is reloaded from the table within 40 core cycles after rst_core_n rises. A frame that starts earlier uses the thresholds of the reload as far as it got, so the host should wait those 40 core cycles before the first pix_sof.
 
 Bank access and arbitration
 ---------------------------

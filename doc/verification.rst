@@ -8,7 +8,7 @@ Reference model
 
 The model uses exact Python integers throughout. It follows the specification in this order: window sums over ``v = max(p - T, 0)``, centroids truncated toward zero, 18-bit slopes, the slope word with the I = 0 and invalid-window rules, the exact mode sums over windows with c < nx, rounding to the nearest integer with ties to even, and the 272-bit record. Frames are taken item by item. The grid registers are sampled at each pix_sof, and a short frame keeps the windows whose last beat it received.
 
-Records and streams are ordered against the ready schedule of the case on a coarse time scale, counted in core cycles from the first item. A slope write is placed 16 cycles after its window's last beat, and a record 16 cycles after reconstruction, which takes ``16 ny + ny / 2`` cycles. These offsets are estimates, so the generator stops with an error when an outcome (a dropped record, a cut stream) depends on two events less than 1,024 cycles apart.
+Records and streams are ordered against the ready schedule of the case on a coarse time scale, counted in core cycles from the first item. A slope write is placed 16 cycles after its window's last beat, and a record 16 cycles after reconstruction, which takes ``16 ny + ny / 2`` cycles. These offsets are estimates, so the generator stops with an error when an outcome (a dropped record, a cut stream) depends on two events less than 1,024 cycles apart. A stream held back by slope_ready reads ahead until five words wait (specification, Slope stream), and the model's constant ``STREAM_AHEAD`` holds that number, which must match the design's stream buffer.
 
 Pixel formula
 -------------
@@ -123,11 +123,7 @@ In row0_rewrite the thresholds of rows 0 and 1 change in an idle gap of 8,000 cy
 Interpretations
 ---------------
 
-The specification leaves these points open, and the expected files follow the reading given here.
-
-- A stream held back by slope_ready has read five words ahead, and a cut sends all five before its terminator (Jerome-WFS specification, Slope stream, "reads ahead of the consumer by at most five words"). The number is the constant ``STREAM_AHEAD`` of the model and must match the design's stream buffer.
-- A frame ignored for its grid is not open. Beats without pix_sof after it are dropped without a LONG_FRAMES count, and its own pix_sof still ends an open frame as short.
-- Beats without pix_sof after a complete frame are that frame's extra beats and count as a long frame.
+The specification leaves one point open, and the expected files follow this reading. Beats without pix_sof after a complete frame are that frame's extra beats and count as a long frame.
 
 Model self-test
 ---------------
