@@ -1,5 +1,5 @@
 include = "signoff/jerome_wfs.limits.toml"
-design = "design.json"
+design = "eco/eco2.json"
 patience = 4
 
 [vars]
@@ -52,7 +52,7 @@ reason = "the ring reset pin, asserted asynchronously and released through its s
 [[crossing]]
 scheme = "reset"
 from = ["u_reset_core.stage2", "u_reset_ring.stage2"]
-reason = "each domain's reset level, synchronized into the other domain to clear its half of the ring bridge"
+reason = "each domain's reset level, synchronized into the other domain, where it clears that domain's half of the ring bridge; in the ring half it also ends, with ERROR, a request whose start meets it low"
 
 [[crossing]]
 scheme = "qualified"

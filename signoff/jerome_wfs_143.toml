@@ -52,7 +52,7 @@ reason = "the ring reset pin, asserted asynchronously and released through its s
 [[crossing]]
 scheme = "reset"
 from = ["u_reset_core.stage2", "u_reset_ring.stage2"]
-reason = "each domain's reset level, synchronized into the other domain to clear its half of the ring bridge"
+reason = "each domain's reset level, synchronized into the other domain, where it clears that domain's half of the ring bridge; in the ring half it also ends, with ERROR, a request whose start meets it low"
 
 [[crossing]]
 scheme = "qualified"
