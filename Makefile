@@ -2,8 +2,11 @@ include tools/tools.mk
 
 # the level that the synthesis, layout and view targets build: the block; with DESIGN=jerome_wfs_m3
 # the three-mode derivative, and with DESIGN=jerome_wfs_143 the 143 MHz speed grade, each from its
-# own copy of the sources (m3-src, speed-src). The speed grade keeps the block's module name.
+# own copy of the sources (block-src, m3-src, speed-src). rtl/ and tb/ hold the sources of release
+# 1.0; every level applies release 1.1's patch and release 1.4's to a copy, and the derivative and
+# the speed grade their own patch after those. The speed grade keeps the block's module name.
 DESIGN ?= jerome_wfs
+BLOCK_SRC := build/src
 M3 := build/m3
 M3_SRC := $(M3)/src
 SPEED := build/jerome_wfs_143
@@ -24,11 +27,11 @@ FUNC_SDC := constraints/jerome_wfs_143_func.sdc
 SOURCES_READY := $(SPEED_SRC)/rtl.sha
 else ifeq ($(DESIGN),jerome_wfs)
 BUILD := build
-DESCRIPTION := design.json
+DESCRIPTION := eco/eco2.json
 MODES := 8
 TOP := jerome_wfs
 FUNC_SDC := constraints/jerome_wfs_func.sdc
-SOURCES_READY :=
+SOURCES_READY := $(BLOCK_SRC)/rtl.sha
 else
 $(error DESIGN is jerome_wfs, jerome_wfs_m3 or jerome_wfs_143)
 endif
@@ -156,72 +159,57 @@ eco: $(FLOW)/final.def flow/eco.tcl
 
 gds: $(FLOW)/$(DESIGN).gds
 
-# release 1.1, an ECO on the 1.0 layout: the patched RTL and bench in a copy, its synthesis, the
-# cones it changes found in the routed netlist, and the layout with those pins reconnected
-ECO := build/eco1
-ECO_SRC := $(ECO)/src
-ECO_SYNTH := $(ECO)/synth
-ECO_FLOW := $(ECO)/flow
-ECO_STAMPS := $(ECO)/stamps
+# the block's sources: release 1.1's patch (the ring bridge across a reset) and release 1.4's (the
+# grid verdict, a start that meets a core reset, the clocked reset of the SRAM inputs, and the bench
+# runs that find each) on a copy of the 1.0 sources. The 1.1 ECO on the 1.0 layout, its stage
+# (flow/eco_route.tcl) and cone search (scripts/eco_cones.py) run at commit b69bcf0 and are no
+# longer built: release 1.4 lays the block out anew.
 ECO_PATCH := eco/eco1.patch
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-ECO_LIBS = $(addprefix --liberty ,$(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(PLATFORM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib)
+BLOCK_PATCH := eco/eco2.patch
+BLOCK_RTL = $(shell python3 -c 'import json; print(" ".join(f.split("/src/", 1)[1] for f in json.load(open("eco/eco2.json"))["files"]))')
 
-.PHONY: eco1-src eco1-synth eco1 eco1-gds eco-cones-test
+.PHONY: block-src block-bench block-bench-row0
 
-eco1-src: $(ECO_SRC)/applied
-eco1-synth: $(ECO_SYNTH)/jerome_wfs.v
-eco1: $(ECO_FLOW)/final.def
-eco1-gds: $(ECO_FLOW)/jerome_wfs.gds
+block-src: $(BLOCK_SRC)/applied
 
-$(ECO_STAMPS)/src.sha: $(ECO_PATCH) $(RTL) $(wildcard tb/*) FORCE
+build/stamps/src.sha: $(ECO_PATCH) $(BLOCK_PATCH) $(RTL) $(wildcard tb/*) FORCE
 	$(stamp)
-$(ECO_SRC)/applied: $(ECO_STAMPS)/src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO)/patch.log
-	cd $(ECO_SRC) && sha256sum rtl/* > rtl.sha && sha256sum tb/* > applied
+$(BLOCK_SRC)/applied: build/stamps/src.sha
+	rm -rf $(BLOCK_SRC)
+	mkdir -p $(BLOCK_SRC)
+	cp -r rtl tb $(BLOCK_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(BLOCK_SRC) < $(ECO_PATCH) > build/patch.log
+	patch -p1 --no-backup-if-mismatch -d $(BLOCK_SRC) < $(BLOCK_PATCH) >> build/patch.log
+	cd $(BLOCK_SRC) && sha256sum rtl/* > rtl.sha && sha256sum tb/* > applied
 
-$(ECO_SRC)/rtl.sha: $(ECO_SRC)/applied
+$(BLOCK_SRC)/rtl.sha: $(BLOCK_SRC)/applied
+$(BLOCK_SRC)/rtl/%.v: $(BLOCK_SRC)/applied ;
 
-$(ECO_STAMPS)/synth.sha: tools/synth.tcl constraints/jerome_wfs_func.sdc $(ECO_SRC)/rtl.sha FORCE
-	$(stamp)
-$(ECO_SYNTH)/jerome_wfs.v: $(ECO_STAMPS)/synth.sha
-	@mkdir -p $(ECO_SYNTH)
-	$(call synthesize,$(ECO_SYNTH),constraints/jerome_wfs_func.sdc,jerome_wfs 8 $(ECO_RTL))
+block-bench: block-src
+	ln -sfn $(CURDIR)/tests $(BLOCK_SRC)/tests
+	$(MAKE) -C $(BLOCK_SRC) -f tb/bench.mk bench BENCH_RTL="$(BLOCK_RTL)" BENCH_BUILD=build/tb
 
-$(ECO_STAMPS)/cones.sha: scripts/eco_cones.py $(ECO_SYNTH)/jerome_wfs.v $(FLOW)/final.def FORCE
-	$(stamp)
-$(ECO)/changes.txt: $(ECO_STAMPS)/cones.sha
-	python3 scripts/eco_cones.py --new $(ECO_SYNTH)/jerome_wfs.v --routed $(FLOW)/final.v --def $(FLOW)/final.def \
-	    $(ECO_LIBS) --inserted-port scan_out --out $@ --report $(ECO)/cones.txt
+# the bench's row-0 set check runs in the copy, whose cases are the project's
+block-bench-row0: block-src
+	ln -sfn $(CURDIR)/tests $(BLOCK_SRC)/tests
+	$(MAKE) -C $(BLOCK_SRC) -f tb/bench.mk bench-row0 BENCH_RTL="$(BLOCK_RTL)" BENCH_BUILD=build/tb
+	$(MAKE) -C $(BLOCK_SRC) -f tb/bench.mk bench-row0-test BENCH_RTL="$(BLOCK_RTL)" BENCH_BUILD=build/tb
 
-$(ECO_STAMPS)/route.sha: flow/eco_route.tcl $(SETTINGS) $(ECO)/changes.txt $(FLOW)/final.odb FORCE
-	$(stamp)
-$(ECO_FLOW)/final.def: $(ECO_STAMPS)/route.sha
-	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
-	ECO_START=$(FLOW)/final.odb ECO_CHANGES=$(ECO)/changes.txt \
-	    $(call layout_stage_in,$(ECO_FLOW),flow/eco_route.tcl,$(ECO_FLOW)/logs/eco_route.log)
-
-$(ECO_FLOW)/jerome_wfs.gds: $(ECO_FLOW)/final.def flow/gds.py
-	klayout -zz -r flow/gds.py -rd def=$(ECO_FLOW)/final.def -rd out=$@ > $(ECO_FLOW)/logs/gds.log 2>&1
-
-# release 1.2, the three-mode derivative: the 1.1 sources in a copy with the derivative's own patch
+# release 1.2, the three-mode derivative: the block's sources in a copy with the derivative's own patch
 M3_PATCH := derivative/jerome_wfs_m3.patch
 
 .PHONY: m3-src m3-bench m3-bench-sim m3-bench-row0
 
 m3-src: $(M3_SRC)/applied
 
-$(M3)/stamps/src.sha: $(ECO_PATCH) $(M3_PATCH) $(RTL) $(wildcard tb/*) FORCE
+$(M3)/stamps/src.sha: $(ECO_PATCH) $(BLOCK_PATCH) $(M3_PATCH) $(RTL) $(wildcard tb/*) FORCE
 	$(stamp)
 $(M3_SRC)/applied: $(M3)/stamps/src.sha
 	rm -rf $(M3_SRC)
 	mkdir -p $(M3_SRC)
 	cp -r rtl tb $(M3_SRC)/
 	patch -p1 --no-backup-if-mismatch -d $(M3_SRC) < $(ECO_PATCH) > $(M3)/patch.log
+	patch -p1 --no-backup-if-mismatch -d $(M3_SRC) < $(BLOCK_PATCH) >> $(M3)/patch.log
 	patch -p1 --no-backup-if-mismatch -d $(M3_SRC) < $(M3_PATCH) >> $(M3)/patch.log
 	cd $(M3_SRC) && sha256sum rtl/* > rtl.sha && sha256sum tb/* > applied
 
@@ -243,12 +231,11 @@ m3-bench-sim: m3-src
 	$(MAKE) -C $(M3_SRC) -I $(CURDIR) -f tb/bench.mk -f $(CURDIR)/tools/tools.mk bench-sim BENCH_RTL="$(RTL)" \
 	    BENCH_BUILD=build/tb_sim BENCH_DUT=jerome_wfs_m3
 
-# the released layouts, rebuilt from this checkout, against the final DEFs of releases 1.0 and 1.1
-# (runs 47 and 48), of 1.2 as rebuilt in run 65, whose hash release 1.2 did not commit, and of 1.3
-# (runs 73 and 79, found again in run 83); the test damages one coordinate of a copy, which the comparison must find
+# the released layouts, rebuilt from this checkout, against the final DEFs of release 1.4; the test
+# damages one coordinate of a copy, which the comparison must find
 .PHONY: released-defs released-defs-test
 
-released-defs: $(FLOW)/final.def $(ECO_FLOW)/final.def m3-final speed-final
+released-defs: $(FLOW)/final.def m3-final speed-final
 	sha256sum -c flow/released_defs.sha256
 
 released-defs-test: $(FLOW)/final.def
@@ -286,19 +273,20 @@ SPEED_PATCH := speedgrade/jerome_wfs_143.patch
 
 speed-src: $(SPEED_SRC)/applied
 
-$(SPEED)/stamps/src.sha: $(ECO_PATCH) $(SPEED_PATCH) $(RTL) $(wildcard tb/*) FORCE
+$(SPEED)/stamps/src.sha: $(ECO_PATCH) $(BLOCK_PATCH) $(SPEED_PATCH) $(RTL) $(wildcard tb/*) FORCE
 	$(stamp)
 $(SPEED_SRC)/applied: $(SPEED)/stamps/src.sha
 	rm -rf $(SPEED_SRC)
 	mkdir -p $(SPEED_SRC)
 	cp -r rtl tb $(SPEED_SRC)/
 	patch -p1 --no-backup-if-mismatch -d $(SPEED_SRC) < $(ECO_PATCH) > $(SPEED)/patch.log
-	if [ -s $(SPEED_PATCH) ]; then patch -p1 --no-backup-if-mismatch -d $(SPEED_SRC) < $(SPEED_PATCH) >> $(SPEED)/patch.log; fi
+	patch -p1 --no-backup-if-mismatch -d $(SPEED_SRC) < $(BLOCK_PATCH) >> $(SPEED)/patch.log
+	patch -p1 --no-backup-if-mismatch -d $(SPEED_SRC) < $(SPEED_PATCH) >> $(SPEED)/patch.log
 	cd $(SPEED_SRC) && sha256sum rtl/* > rtl.sha && sha256sum tb/* > applied
 
 $(SPEED_SRC)/rtl.sha: $(SPEED_SRC)/applied
 
-# the bench of release 1.1 on the speed grade's sources at 7.0 ns
+# the block's bench on the speed grade's sources at 7.0 ns
 SPEED_RTL = $(shell python3 -c 'import json; print(" ".join(f.split("/src/", 1)[1] for f in json.load(open("speedgrade/jerome_wfs_143.json"))["files"]))')
 
 .PHONY: speed-bench
@@ -310,17 +298,6 @@ speed-bench: speed-src
 # any flow or check target on the speed grade, such as speed-gds or speed-check-floorplan
 speed-%: speed-src
 	$(MAKE) DESIGN=jerome_wfs_143 $*
-
-# the comparison must find no changed cone between the 1.0 netlists and fail
-eco-cones-test: $(FLOW)/final.def
-	@mkdir -p $(ECO)/checks
-	@if python3 scripts/eco_cones.py --new $(SYNTH)/jerome_wfs.v --routed $(FLOW)/final.v --def $(FLOW)/final.def \
-	        $(ECO_LIBS) --inserted-port scan_out --out $(ECO)/checks/changes.txt --report $(ECO)/checks/cones.txt \
-	        > $(ECO)/checks/cones.log 2>&1; then \
-	    echo "eco-cones-test: FAIL, a change was found between the 1.0 netlists"; exit 1; \
-	elif grep -q 'no changed cone found' $(ECO)/checks/cones.log; then \
-	    echo "eco-cones-test: pass, no changed cone between the 1.0 netlists"; \
-	else echo "eco-cones-test: FAIL, see $(ECO)/checks/cones.log"; exit 1; fi
 
 # clock arrival at every register and SRAM clock pin of the finished layout, by unit, clock gate
 # and depth of the tree; the flow's extraction unless other parasitics are named
@@ -384,9 +361,8 @@ test-route-checks: $(FLOW)/final.def
 
 # hand-off views, each timing view from a session with only its own corner loaded: parasitics by
 # sign-off's extraction, timing models, the modes' constraints with the budgets as numbers, and the
-# abstract; then the check of all of them against the finished layout. They are written from the
-# layout that ships, the ECO's since release 1.1.
-VIEW_FLOW ?= $(if $(filter jerome_wfs,$(DESIGN)),$(ECO_FLOW),$(FLOW))
+# abstract; then the check of all of them against the finished layout.
+VIEW_FLOW ?= $(FLOW)
 VIEW_LOGS = $(VIEW_FLOW)/logs
 VIEWS = $(VIEW_FLOW)/views
 VIEW_WORK = $(VIEWS)/check
@@ -456,76 +432,79 @@ include tb/bench.mk
 
 # sign-off
 SIGNOFF_CONFIG := signoff/jerome_wfs.toml
-ECO_CONFIG := signoff/jerome_wfs_eco1.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
+LIBERTY_SLOW := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: ci ci-function ci-layout ci-flow-checks eco1-verify eco1-checks eco1-check-tests eco1-bench eco1-bench-row0 signoff
+.PHONY: ci ci-function ci-layout ci-flow-checks block-checks block-check-tests block-verify check-sram-inputs test-sram-inputs signoff
 
-# the 1.0 bench on the 1.0 RTL; coverage and mutants on the patched RTL, which ships
-ci-function: eco1-src
+# the block's bench, coverage and mutants on its patched sources
+ci-function: block-src
 	signoff lock
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/function
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/eco1_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
 
-# constraints are judged by the early run on the placed layout, which the ECO leaves as it is
-ci-layout: eco1-gds
-	signoff run $(ECO_CONFIG) --only placement,macros,grid,slack -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco1_layout
+# constraints are judged by the early run on the placed layout
+ci-layout: gds
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,slack -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/layout
 
-# own checks of the 1.0 layout that CI builds
+# own checks of the block's layout as CI builds it
 ci-flow-checks: placed early check-floorplan test-checks final
-	$(MAKE) check-fanout
-	$(MAKE) check-route test-route-checks
-	$(MAKE) eco-cones-test
+	$(MAKE) check-fanout check-pins check-sram-inputs
+	$(MAKE) check-route test-route-checks test-pin-checks test-sram-inputs
 
-# the patched bench's row-0 set check runs in the patched copy, whose cases are the project's
-eco1-bench-row0: eco1-src
-	ln -sfn $(CURDIR)/tests $(ECO_SRC)/tests
-	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk bench-row0 BENCH_RTL="$(RTL)" BENCH_BUILD=build/tb
-	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk bench-row0-test BENCH_RTL="$(RTL)" BENCH_BUILD=build/tb
+# the registers in front of every SRAM's address and enables change only on clock edges, in the
+# synthesized and the final netlist; the test moves one such register's reset onto the synchronizer's
+# own output, which the check must find
+SRAM_INPUT_ARGS = $(addprefix --liberty ,$(LIBERTY_SLOW)) --constant test_mode=0 --constant scan_en=0
 
-eco1-bench: eco1-src
-	ln -sfn $(CURDIR)/tests $(ECO_SRC)/tests
-	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk bench BENCH_RTL="$(RTL)" BENCH_BUILD=build/tb
+check-sram-inputs: $(FLOW)/final.def scripts/sram_inputs.py
+	@mkdir -p $(FLOW)/reports
+	python3 scripts/sram_inputs.py $(SYNTH)/$(TOP).v $(SRAM_INPUT_ARGS) --report $(FLOW)/reports/sram_inputs_synth.txt
+	python3 scripts/sram_inputs.py $(FLOW)/final.v $(SRAM_INPUT_ARGS) --report $(FLOW)/reports/sram_inputs_final.txt
 
-# own checks of the layout that ships, the ECO's
-ECO_EQUIV = EQUIV_NETLIST=$(ECO_FLOW)/final.v EQUIV_DIR=$(ECO_FLOW)/equiv EQUIV_LOG=$(ECO_FLOW)/logs/equiv.log \
-	EQUIV_HINTS=$(ECO_SYNTH)/stages RTL="$(ECO_RTL)"
-ECO_GATESIM = GATESIM_NETLIST=$(ECO_FLOW)/final.v GATESIM_BUILD=$(ECO_FLOW)/gatesim
+test-sram-inputs: $(FLOW)/final.def scripts/sram_inputs_test.sh
+	sh scripts/sram_inputs_test.sh $(SYNTH)/$(TOP).v $(FLOW)/checks/sram_inputs $(SRAM_INPUT_ARGS)
 
-eco1-checks: eco1-gds
+# own checks of the block's layout, and their tests on damaged inputs
+BLOCK_EQUIV = EQUIV_RTL="$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/eco2.json"))["files"]))')"
+BLOCK_GATESIM = GATESIM_TB=$(BLOCK_SRC)/tb
+
+block-checks: gds
 	@status=0; \
-	python3 scripts/check_route.py $(ECO_FLOW) || status=1; \
-	$(PYTHON_EXE) scripts/check_top_metal.py $(ECO_FLOW)/jerome_wfs.gds || status=1; \
-	$(MAKE) check-fanout FANOUT_NETLIST=$(ECO_FLOW)/final.v || status=1; \
-	$(MAKE) equiv $(ECO_EQUIV) || status=1; \
-	$(MAKE) scan-shift $(ECO_GATESIM) || status=1; \
-	$(MAKE) reset-x $(ECO_GATESIM) || status=1; \
+	$(MAKE) check-floorplan region-density check-pins || status=1; \
+	$(MAKE) check-route || status=1; \
+	$(MAKE) check-top-metal || status=1; \
+	$(MAKE) check-sram-inputs || status=1; \
+	$(MAKE) check-fanout FANOUT_NETLIST=$(FLOW)/final.v || status=1; \
+	$(MAKE) equiv $(BLOCK_EQUIV) || status=1; \
+	$(MAKE) scan-shift $(BLOCK_GATESIM) || status=1; \
+	$(MAKE) reset-x $(BLOCK_GATESIM) || status=1; \
 	exit $$status
 
-eco1-check-tests: eco1-gds
-	$(MAKE) equiv-test $(ECO_EQUIV)
-	$(MAKE) scan-shift-test $(ECO_GATESIM)
-	$(MAKE) reset-x-test $(ECO_GATESIM)
+block-check-tests: gds
+	$(MAKE) test-checks test-route-checks test-pin-checks test-sram-inputs
+	$(MAKE) equiv-test $(BLOCK_EQUIV)
+	$(MAKE) scan-shift-test $(BLOCK_GATESIM)
+	$(MAKE) reset-x-test $(BLOCK_GATESIM)
 
 # the checks share their folders with their tests, so they run one after the other
-eco1-verify:
-	$(MAKE) eco1-checks
-	$(MAKE) eco1-check-tests
+block-verify:
+	$(MAKE) block-checks
+	$(MAKE) block-check-tests
 
-# what continuous integration runs, from a clean checkout: the function checks beside the layout,
-# then the ECO, its layout checks beside its own checks
+# what continuous integration runs, from a clean checkout: the function checks beside the three
+# layouts, then the own checks of each, then the block's layout checks beside its own checks
 ci:
 	$(MAKE) model-test
 	$(MAKE) -j4 ci-function final m3-final speed-final
-	$(MAKE) -j4 ci-flow-checks eco1-gds eco1-bench-row0 ci-m3 ci-speed
-	$(MAKE) -j2 ci-layout eco1-verify
+	$(MAKE) -j4 ci-flow-checks block-bench-row0 ci-m3 ci-speed
+	$(MAKE) -j2 ci-layout block-verify
 
 # the derivative: its function checks, its flow's routing and slack, its early run, floorplan check
 # and equivalence proof
 ci-m3: m3-src
 	signoff run $(M3_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/m3_function
-	$(M3_MAKE) check-route early check-floorplan
+	$(M3_MAKE) check-route early check-floorplan check-pins check-sram-inputs
 	$(M3_MAKE) equiv $(M3_EQUIV)
 
 # own checks of the derivative's layout, and their tests on damaged inputs
@@ -539,9 +518,10 @@ M3_GATESIM = GATESIM_TB=$(M3_SRC)/tb
 
 m3-checks: m3-gds
 	@status=0; \
-	$(M3_MAKE) check-floorplan region-density || status=1; \
+	$(M3_MAKE) check-floorplan region-density check-pins || status=1; \
 	$(M3_MAKE) check-route || status=1; \
 	$(M3_MAKE) check-top-metal || status=1; \
+	$(M3_MAKE) check-sram-inputs || status=1; \
 	$(M3_MAKE) check-fanout FANOUT_NETLIST=$(M3)/flow/final.v || status=1; \
 	$(M3_MAKE) equiv $(M3_EQUIV) || status=1; \
 	$(M3_MAKE) scan-shift $(M3_GATESIM) || status=1; \
@@ -549,7 +529,7 @@ m3-checks: m3-gds
 	exit $$status
 
 m3-check-tests: m3-gds
-	$(M3_MAKE) test-checks test-route-checks
+	$(M3_MAKE) test-checks test-route-checks test-pin-checks test-sram-inputs
 	$(M3_MAKE) equiv-test $(M3_EQUIV)
 	$(M3_MAKE) scan-shift-test $(M3_GATESIM)
 	$(M3_MAKE) reset-x-test $(M3_GATESIM)
@@ -577,26 +557,25 @@ SPEED_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("sp
 # data word the checker found no trace to the difference (run 76); a NAND2 before rec_valid serves
 SPEED_EQUIV = EQUIV_RTL="$(SPEED_FILES)" EQUIV_SWAP="sg13g2_nand2_1 sg13g2_nor2_1"
 SPEED_GATESIM = GATESIM_TB=$(SPEED_SRC)/tb
-SPEED_PINS := speedgrade/jerome_wfs_143_pins.txt
 
-.PHONY: ci-speed speed-checks speed-check-tests speed-verify signoff-speed check-pins test-pin-checks speed-pins-source
+.PHONY: ci-speed speed-checks speed-check-tests speed-verify signoff-speed check-pins test-pin-checks
 
 ci-speed: speed-src
 	signoff run $(SPEED_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/speed_function
-	$(SPEED_MAKE) check-route early check-floorplan check-pins
+	$(SPEED_MAKE) check-route early check-floorplan check-pins check-sram-inputs
 	$(SPEED_MAKE) equiv $(SPEED_EQUIV)
 
-# the speed grade's pins against the table of release 1.1's pins, and the table against the 1.1 layout
-# that make rebuilds; the test moves one pin of a copy of the table, which the comparison must find
-check-pins: $(FLOW)/final.def scripts/pins_from_def.py
-	python3 scripts/pins_from_def.py $(FLOW)/final.def --check $(SPEED_PINS)
+# a level's pins against the table of its release's pins that its floorplan places (release 1.1's
+# for the block and the speed grade, 1.2's for the derivative); the test moves one pin of a copy of
+# the table, which the comparison must find
+PIN_TABLE := $(if $(filter jerome_wfs_m3,$(DESIGN)),derivative/jerome_wfs_m3_pins.txt,flow/jerome_wfs_pins.txt)
 
-speed-pins-source: $(ECO_FLOW)/final.def
-	python3 scripts/pins_from_def.py $(ECO_FLOW)/final.def --check $(SPEED_PINS)
+check-pins: $(FLOW)/final.def scripts/pins_from_def.py
+	python3 scripts/pins_from_def.py $(FLOW)/final.def --check $(PIN_TABLE)
 
 test-pin-checks: $(FLOW)/final.def
 	@mkdir -p $(FLOW)/checks/pins
-	awk '!/^#/ && !moved { $$3 += 480; $$5 += 480; moved = 1 } { print }' $(SPEED_PINS) > $(FLOW)/checks/pins/moved.txt
+	awk '!/^#/ && !moved { $$3 += 480; $$5 += 480; moved = 1 } { print }' $(PIN_TABLE) > $(FLOW)/checks/pins/moved.txt
 	@if python3 scripts/pins_from_def.py $(FLOW)/final.def --check $(FLOW)/checks/pins/moved.txt > $(FLOW)/checks/pins/log.txt 2>&1; then \
 	    echo "test-pin-checks: FAIL, a moved pin passed"; exit 1; \
 	elif grep -q ' 1 moved' $(FLOW)/checks/pins/log.txt; then echo "test-pin-checks: pass, the moved pin was found"; \
@@ -606,9 +585,9 @@ test-pin-checks: $(FLOW)/final.def
 speed-checks: speed-gds
 	@status=0; \
 	$(SPEED_MAKE) check-floorplan region-density check-pins || status=1; \
-	$(MAKE) speed-pins-source || status=1; \
 	$(SPEED_MAKE) check-route || status=1; \
 	$(SPEED_MAKE) check-top-metal || status=1; \
+	$(SPEED_MAKE) check-sram-inputs || status=1; \
 	$(SPEED_MAKE) check-fanout FANOUT_NETLIST=$(SPEED)/flow/final.v || status=1; \
 	$(SPEED_MAKE) equiv $(SPEED_EQUIV) || status=1; \
 	$(SPEED_MAKE) scan-shift $(SPEED_GATESIM) || status=1; \
@@ -616,7 +595,7 @@ speed-checks: speed-gds
 	exit $$status
 
 speed-check-tests: speed-gds
-	$(SPEED_MAKE) test-checks test-route-checks test-pin-checks
+	$(SPEED_MAKE) test-checks test-route-checks test-pin-checks test-sram-inputs
 	$(SPEED_MAKE) equiv-test $(SPEED_EQUIV)
 	$(SPEED_MAKE) scan-shift-test $(SPEED_GATESIM)
 	$(SPEED_MAKE) reset-x-test $(SPEED_GATESIM)
@@ -633,28 +612,26 @@ signoff-speed: speed-gds
 	$(SPEED_MAKE) -j3 views test-view-checks || status=1; \
 	exit $$status
 
-# the whole sign-off on layouts rebuilt from this checkout: the released DEFs of 1.0, 1.1 and 1.2 first,
-# then the four configurations (1.0, the ECO that ships as 1.1, the derivative and the speed grade) one
-# after another, then the own scripts on the ECO's, the derivative's and the speed grade's layouts and
-# their hand-off views, side by side, since each has its own build folder; every step runs, and the
-# target fails if any of them failed. Two sign-offs at a time ran out of the machine's 48 GB in their
-# DRC and were killed (run 79).
+# the whole sign-off on layouts rebuilt from this checkout: the released DEFs first, then the three
+# configurations (the block, the derivative and the speed grade) one after another, then the own
+# scripts on each layout and their hand-off views, side by side, since each has its own build folder;
+# every step runs, and the target fails if any of them failed. Two sign-offs at a time ran out of the
+# machine's 48 GB in their DRC and were killed (run 79).
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS := full eco1 m3 speed
+SIGNOFF_RUNS := full m3 speed
 signoff_config_full := $(SIGNOFF_CONFIG)
-signoff_config_eco1 := $(ECO_CONFIG)
 signoff_config_m3 := $(M3_CONFIG)
 signoff_config_speed := $(SPEED_CONFIG)
 
-.PHONY: $(addprefix signoff-run-,$(SIGNOFF_RUNS)) release-checks-eco1 release-checks-m3 release-checks-speed
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_RUNS)) release-checks-block release-checks-m3 release-checks-speed
 
 $(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:
 	signoff run $(signoff_config_$*) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
 
-release-checks-eco1:
+release-checks-block:
 	@status=0; \
-	$(MAKE) eco1-checks || status=1; \
-	$(MAKE) eco1-bench-row0 || status=1; \
+	$(MAKE) block-verify || status=1; \
+	$(MAKE) block-bench-row0 || status=1; \
 	$(MAKE) -j3 views test-view-checks || status=1; \
 	exit $$status
 
@@ -671,9 +648,9 @@ release-checks-speed:
 	$(SPEED_MAKE) -j3 views test-view-checks || status=1; \
 	exit $$status
 
-signoff: gds eco1-gds m3-gds speed-gds
+signoff: gds m3-gds speed-gds
 	@status=0; \
 	$(MAKE) released-defs released-defs-test || status=1; \
 	$(MAKE) -k $(addprefix signoff-run-,$(SIGNOFF_RUNS)) || status=1; \
-	$(MAKE) -k -j3 release-checks-eco1 release-checks-m3 release-checks-speed || status=1; \
+	$(MAKE) -k -j3 release-checks-block release-checks-m3 release-checks-speed || status=1; \
 	exit $$status

@@ -145,9 +145,11 @@ switch -- $design {
 # bank sent the 64 outputs along the 12 um strip above it, which overflowed (run 62). (Placed trial
 # at 7.0 ns, run 61: the exit registers missed raw_out's budget by up to 1.06 ns from 2 mm away, and
 # rec_ready by 0.81 ns.) Every input keeps one buffer at its pin.
-set pin_file ""
+# Since release 1.4 every level places the pins of its first release from a table, so that a new
+# layout stays a drop-in part: release 1.1's for the block and the speed grade, 1.2's for the
+# derivative.
+set pin_file [expr {$design eq "jerome_wfs_m3" ? "derivative/jerome_wfs_m3_pins.txt" : "flow/jerome_wfs_pins.txt"}]
 if {$design eq "jerome_wfs_143"} {
-    set pin_file speedgrade/jerome_wfs_143_pins.txt
     set unit_regions {
         {raw_entry {u_raw_pipe.entry_*} {0.0 0.0 110.0 290.0}}
         {raw_exit {u_raw_pipe.exit_*} {2700.0 0.0 3140.16 452.0}}

@@ -8,8 +8,8 @@ import re
 import sys
 from pathlib import Path
 
-HEADER = ("# signal pins of release 1.1 (name, layer, rectangle in database units), written by "
-          "scripts/pins_from_def.py from its final DEF; the speed grade's floorplan places them as they are")
+HEADER = ("# signal pins of release {release} (name, layer, rectangle in database units), written by "
+          "scripts/pins_from_def.py from its final DEF; {levels} floorplan places them as they are")
 
 
 def signal_pins(def_path):
@@ -55,11 +55,13 @@ def main():
     parser.add_argument("def_path", type=Path)
     parser.add_argument("--out", type=Path, help="table to write")
     parser.add_argument("--check", type=Path, help="table to compare the DEF's pins with")
+    parser.add_argument("--release", default="1.1", help="release named in the written table's header")
+    parser.add_argument("--levels", default="each level's", help="levels named in the written table's header")
     args = parser.parse_args()
     try:
         pins = signal_pins(args.def_path)
         if args.out:
-            lines = [HEADER] + [" ".join(str(value) for value in (name, *pins[name])) for name in sorted(pins)]
+            lines = [HEADER.format(release=args.release, levels=args.levels)] + [" ".join(str(value) for value in (name, *pins[name])) for name in sorted(pins)]
             args.out.write_text("\n".join(lines) + "\n")
             print(f"{len(pins)} signal pins written to {args.out}")
         if args.check:
