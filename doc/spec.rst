@@ -56,7 +56,7 @@ The grid is legal when all of these hold:
 - 1 <= nx <= 32 and 1 <= ny <= 32,
 - x0 + (nx - 1) px + 63 <= 2047 and y0 + (ny - 1) py + 63 <= 2047.
 
-GRID_STATUS shows the result for the current registers. The grid registers are sampled at each pix_sof. A frame whose pix_sof finds an illegal grid is ignored as a whole: its beats are dropped and counted in DROP_BEATS, GRID_ERRORS counts the frame, and it gives no record and no slopes. A grid register written in core cycle t applies to a pix_sof at the pixel input in cycle t + 4 or later; for a pix_sof in the three cycles before that the order is free.
+GRID_STATUS shows the result for the current registers. The grid registers are sampled at each pix_sof, together with the check's result for the same sample, so a frame never finds an illegal grid between two legal ones. A frame whose pix_sof finds an illegal grid is ignored as a whole: its beats are dropped and counted in DROP_BEATS, GRID_ERRORS counts the frame, and it gives no record and no slopes. A grid register written in core cycle t applies to a pix_sof at the pixel input in cycle t + 4 or later. For a pix_sof in the three cycles before that the order is free, and the frame is processed with either the old grid or the new one.
 
 Window row r is band r. Because py >= 64, at most one band is open in any row and a beat touches at most two windows. Those two windows are neighbours in a row, so one has an even column and the other an odd column, and the beat splits into an even and an odd segment.
 
@@ -183,7 +183,7 @@ The clocks are asynchronous. The ring bridge is the only crossing: the ring half
 Resets
 ------
 
-rst_core_n and rst_ring_n are asynchronous, active low, and released through a two-flop synchronizer in their own domain. In test_mode the synchronizers are bypassed so that the reset pins drive the flops directly. Each reset must be held low for at least three clk_ring periods and at least three clk_core periods (120 ns with the functional clocks), with both clocks running. The reset of each domain is also synchronized into the other domain (two flops) and there clears its half of the bridge synchronously. The extra two delay flops on each toggle make sure the clear arrives before any toggle change that the reset caused. The minimum length follows from this chain: the other domain needs the asserted level for at least one full period of its clock plus the synchronizer's two.
+rst_core_n and rst_ring_n are asynchronous, active low, and released through a two-flop synchronizer in their own domain. In test_mode the synchronizers are bypassed so that the reset pins drive the flops directly. The registers that drive an SRAM's address, A_MEN and A_WEN take a copy of the core reset that asserts on the first clk_core edge after the synchronizer's output falls and releases with it, so those pins change only on clock edges. Each reset must be held low for at least three clk_ring periods and at least three clk_core periods (120 ns with the functional clocks), with both clocks running. The reset of each domain is also synchronized into the other domain (two flops) and there clears its half of the bridge synchronously. In the ring half, a request whose start meets the core's synchronized level low is ended with ERROR, also when that level has risen again by the next clk_ring edge. The extra two delay flops on each toggle make sure the clear arrives before any toggle change that the reset caused. The minimum length follows from this chain: the other domain needs the asserted level for at least one full period of its clock plus the synchronizer's two.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +194,7 @@ rst_core_n and rst_ring_n are asynchronous, active low, and released through a t
      - Keeps
    * - rst_core_n alone
      - Every core register: the configuration registers (to their reset values), counters, frame and band state, accumulators, pipelines, reconstruction, record and stream, and the core half of the bridge. An access in flight is answered with ERROR.
-     - SRAM contents. The ring node, which passes packets through and answers requests to this node with ERROR in their own slots (interface manual, Ring packets).
+     - SRAM contents: every word that no access addressed is unchanged, and the word that a write cut by the reset addressed holds its old or its new value. The ring node, which passes packets through and answers requests to this node with ERROR in their own slots (interface manual, Ring packets).
    * - rst_ring_n alone
      - The ring node and the ring half of the bridge, and the core half's request tracking. A request that the core half has already taken is still made, but its response is discarded.
      - Every core register, the frame in flight, records and streams.
@@ -233,7 +233,7 @@ Reconstruction leaves every 32nd cycle free, slope writes are at least four cycl
 Floorplan and clocking
 ----------------------
 
-The core is 3140.16 x 1969.38 um (6.184 mm2), long side west to east, sized from the frozen netlist's 3.83 mm2 of cells, scan twins and SRAMs at 62% utilization (the figures are derived in the flow settings). The die adds a margin of about 10 um on each side and is 3160.32 x 1992.06 um (6.296 mm2). The west column holds the pixel and raw-frame entry registers at the west edge, the sixteen lanes, the reduction and the two accumulator banks. The middle column holds the slope banks as a facing pair in the north half with the divider and the slope unit between them, the window-table banks as a facing pair in the south half with the threshold registers, and the ring node and bridge at the south edge. The east region holds eight mode tiles in four rows of two, each a matrix bank in MX with its MAC above its pins, with a 40 um channel between the two SRAM columns for the north-south buses, the record register along the north edge and the raw-frame exit registers at the east edge. Macros keep a 40 um halo and stay in R0 or MX.
+The core is 3140.16 x 1969.38 um (6.184 mm2), long side west to east, sized from the frozen netlist's 3.83 mm2 of cells, scan twins and SRAMs at 62% utilization (the figures are derived in the flow settings). The die adds a margin of about 10 um on each side and is 3160.32 x 1992.06 um (6.296 mm2). The west column holds the pixel and raw-frame entry registers at the west edge, the sixteen lanes, the reduction and the two accumulator banks. The middle column holds the slope banks as a facing pair in the north half with the divider and the slope unit between them, the window-table banks as a facing pair in the south half with the threshold registers, and the ring node and bridge at the south edge. The east region holds eight mode tiles in four rows of two, each a matrix bank in MX with its MAC above its pins, with a 40 um channel between the two SRAM columns for the north-south buses, the record register along the north edge and the raw-frame exit registers at the east edge. Macros keep a 40 um halo and stay in R0 or MX. The pins are those of release 1.1 in name, layer and rectangle, placed from the table flow/jerome_wfs_pins.txt, so that a layout of a later release is a drop-in part.
 
 The clocks enter on the south edge. The core tree is balanced from the die centre with at most eight loads a buffer. The SRAM clock pins are built 0.5 ns ahead of the registers, because an SRAM's clock-to-output (6.4 to 6.6 ns at the slow corner) leaves little of the 8 ns period for the capture register. The branches above the registers' own nets are routed with the wide clock rule, so that the east half of the die, with its long branches, stays within the registers' skew. The SRAM inputs' hold is then met by delay cells at the pin edges.
 
@@ -244,7 +244,7 @@ A register group that loads on an enable and holds for most cycles is clocked th
 
 A gate in front of registers with a reset also opens while that reset is asserted, so that they take their reset values on clock edges too. A reset that is low from time zero has no falling edge in a two-state simulator. The bridge's held request (held_write, held_addr, held_wdata) and held response (resp_error, resp_rdata) have no reset, and their gates open only on the passing edge and on the edge on which an access ends. Version 1.0 also opened them during the reset of their own domain, which cleared the write flag and the error bit while the other half could still read them.
 
-Registers that load in every cycle (pipeline stages, the grid sample in frame control, the grid check in the configuration registers, the slope unit's x quotient and reference) have no enable and no gate. The flops of jw_sync and jw_reset_sync, the bridge's toggles and their delay flops are never gated. In the frame control, slope unit, ring node, ring bridge and configuration registers these groups stay on a plain enable:
+Registers that load in every cycle (pipeline stages, the grid sample in frame control, the slope unit's x quotient and reference) have no enable and no gate. The flops of jw_sync and jw_reset_sync, the bridge's toggles and their delay flops are never gated. In the frame control, slope unit, ring node, ring bridge and configuration registers these groups stay on a plain enable:
 
 ======================== ============================================ ====== ==========================================
 Unit                     Registers                                    Bits   Reason
@@ -273,9 +273,9 @@ Every flop outside the SRAMs is a scan flop in one of 16 chains: chains 0 to 14 
 Three-mode derivative
 ---------------------
 
-The derivative ``jerome_wfs_m3`` is the same RTL at MODES = 3 (the two tilts and defocus), laid out as a second flat block for chips that need only those modes. Its ports, pin edges, clocks, modes, port budgets, record format and timeline are those of ``jerome_wfs``, and its host interface is that of release 1.1. Five mode tiles and their matrix banks are absent, so seven SRAMs remain: three matrix banks, two slope banks and two window-table banks (1.051 mm2). Modes 0 to 2 behave as in the block. Matrix banks 3 to 7 answer ERROR to reads and writes, as any absent address does, and never reach another bank, because the bank field is compared with MODES rather than reduced by it. Record slots 3 to 7 (rec_data bits 96 to 255) are zero, and the ID word reads 0x4A570103. The slope copies are split as the block's: modes 0 and 1 read one, mode 2 the other.
+The derivative ``jerome_wfs_m3`` is the same RTL at MODES = 3 (the two tilts and defocus), laid out as a second flat block for chips that need only those modes. Its ports, pin edges, clocks, modes, port budgets, record format and timeline are those of ``jerome_wfs``, and its host interface is that of the block. Five mode tiles and their matrix banks are absent, so seven SRAMs remain: three matrix banks, two slope banks and two window-table banks (1.051 mm2). Modes 0 to 2 behave as in the block. Matrix banks 3 to 7 answer ERROR to reads and writes, as any absent address does, and never reach another bank, because the bank field is compared with MODES rather than reduced by it. Record slots 3 to 7 (rec_data bits 96 to 255) are zero, and the ID word reads 0x4A570103. The slope copies are split as the block's: modes 0 and 1 read one, mode 2 the other.
 
-The derivative's sources are those of release 1.1 with a patch of its own, which names the top ``jerome_wfs_m3``, sets MODES = 3 and changes one thing in the ring bridge. At MODES = 3 synthesis read the bridge's address bit 2 in 17 places of the configuration registers' decode, one over the fanout limit, and it does not copy a register that is loaded across a clock crossing. The bridge therefore keeps a second copy of address bits 2 to 0 (``word``), loaded with the address, and the register read takes its word select from it. At MODES = 8 the same bit has 12 loads, so the block is unchanged.
+The derivative's sources are the block's (rtl/ with eco/eco1.patch and eco/eco2.patch) with a patch of its own, which names the top ``jerome_wfs_m3``, sets MODES = 3 and changes one thing in the ring bridge. At MODES = 3 synthesis read the bridge's address bit 2 in 17 places of the configuration registers' decode, one over the fanout limit, and it does not copy a register that is loaded across a clock crossing. The bridge therefore keeps a second copy of address bits 2 to 0 (``word``), loaded with the address, and the register read takes its word select from it. At MODES = 8 the same bit has 12 loads, so the block is unchanged.
 
 Size. The planned size is 65,000 synthesized cells. The derivative's netlist has 65,467 cells, 100.7% of the plan:
 
@@ -339,12 +339,14 @@ test_mode                   south  0 to 700
 scan_*                      south  whole edge
 =========================== ====== ================================================
 
+These stretches placed the pins of release 1.2. Later layouts take those pins as they are, in name, layer and rectangle, from derivative/jerome_wfs_m3_pins.txt, a table that scripts/pins_from_def.py wrote from the 1.2 final DEF.
+
 Each data input keeps the one buffer that stands at its pin: timed placement is not allowed to buffer the net between them again. The halos, power grid, layers, clock tree (balanced from the die centre, SRAM clock pins 0.5 ns ahead), clock gating and the 16 scan chains follow the block.
 
 Speed grade at 143 MHz
 ----------------------
 
-The speed grade ``jerome_wfs_143`` (release 1.3) is the block's module ``jerome_wfs`` with clk_core at 7.0 ns (142.9 MHz). Because it keeps the module name and the ports, a chip netlist that instantiates release 1.1 and the release 1.1 bench take it unchanged. It is built from the sources of release 1.1 (rtl/ with eco/eco1.patch) and the patch speedgrade/jerome_wfs_143.patch, which changes no bench file. The build directory is build/jerome_wfs_143, and any target is run with ``make speed-TARGET`` (for example ``make speed-gds``) or ``make DESIGN=jerome_wfs_143 TARGET``. MODES is 8, and the twelve SRAMs are those of the block. The planned size is 104,000 synthesized cells.
+The speed grade ``jerome_wfs_143`` (release 1.3) is the block's module ``jerome_wfs`` with clk_core at 7.0 ns (142.9 MHz). Because it keeps the module name and the ports, a chip netlist that instantiates release 1.1 and the release 1.1 bench take it unchanged. It is built from the block's sources (rtl/ with eco/eco1.patch and eco/eco2.patch) and the patch speedgrade/jerome_wfs_143.patch, which changes no bench file. The build directory is build/jerome_wfs_143, and any target is run with ``make speed-TARGET`` (for example ``make speed-gds``) or ``make DESIGN=jerome_wfs_143 TARGET``. MODES is 8, and the twelve SRAMs are those of the block. The planned size is 104,000 synthesized cells.
 
 Every port keeps the behaviour that this specification and the interface manual give for release 1.1. This covers the frame format, grid, arithmetic, record and slope words, stream rules, frame errors, raw-frame path, ring protocol, address map, ID word, resets and test. What changes is the number of core cycles that some internal steps take:
 
@@ -424,7 +426,7 @@ measured, bench workload at 7.0 ns                          566        +9 (557 m
 
 The measured 566 cycles are 557 + 1 + 8 and leave 74 cycles of the 640 that the specification allows (Reconstruction and the record).
 
-Floorplan. The speed grade keeps the block's columns, tiles, grid, halos, clock structure and outline (die 3160.32 x 1992.06 um). The clock structure has the larger lead of the SRAM branch described above. The pins are those of release 1.1 in name, layer and rectangle. The floorplan places them from speedgrade/jerome_wfs_143_pins.txt, a table that scripts/pins_from_def.py wrote from the 1.1 final DEF. These pins are bunched. raw_in covers y 1.7 to 277 um of the west edge and raw_out covers y 1.7 to 278 um of the east edge (die coordinates). The raw-frame and output registers are therefore held in boxes beside their pins, given here in core coordinates:
+Floorplan. The speed grade keeps the block's columns, tiles, grid, halos, clock structure and outline (die 3160.32 x 1992.06 um). The clock structure has the larger lead of the SRAM branch described above. The pins are those of release 1.1 in name, layer and rectangle. The floorplan places them from flow/jerome_wfs_pins.txt, a table that scripts/pins_from_def.py wrote from the 1.1 final DEF, as the block's floorplan does. These pins are bunched. raw_in covers y 1.7 to 277 um of the west edge and raw_out covers y 1.7 to 278 um of the east edge (die coordinates). The raw-frame and output registers are therefore held in boxes beside their pins, given here in core coordinates:
 
 ================ ============================= ===============================================================
 Region           Place (um)                    Contents

@@ -135,4 +135,20 @@ Run  Commit            What                                            Stage rea
 93   6854b77           make signoff --release, clean clone of 6854b77  four sign-offs PASS in 100 min    +0.146 sign-off (143)        0              +0.087     none      0           r16_release_1_3_1.rst
 94   6854b77           CI script on a clean clone of 6854b77           CI, pass in 15 minutes            +0.146 flow (143)            0              +0.086     none      0           r16_release_1_3_1.rst
 95   0de06d0           CI script on a clean clone of 0de06d0           CI, pass in 11 minutes            +0.146 flow (143)            0              +0.086     none      0           r16_release_1_3_1.rst
+96   d536abe           block laid out anew from release 1.4's sources  GDS                               +0.697 flow                  0              +0.082     none      0           r17_release_1_4.rst
+97   d536abe           speed grade laid out anew                       GDS                               +0.169 flow                  0              +0.071     none      0           r17_release_1_4.rst
+98   d536abe           derivative laid out anew                        GDS                               +0.703 flow                  0              +0.087     none      0           r17_release_1_4.rst
+99   (pre 669dc6c)     whole sign-off of the block, with the sweeps as layout and timing pass; function  +0.551 sign-off              0              +0.067     none      n/a         r17_release_1_4.rst
+                       runs of their own; stopped in the extra DRC     checks fail on 14 runs
+100  d536abe           derivative's function checks                    all pass; mutants 29 of 30, 18 of n/a                          n/a            n/a        n/a       n/a         r17_release_1_4.rst
+                                                                       20
+101  d536abe           speed grade's function checks                   all pass; mutants 27 of 30, 19 of n/a                          n/a            n/a        n/a       n/a         r17_release_1_4.rst
+                                                                       20
+102  d536abe           block's function checks                         all pass; mutants 29 of 30, 19 of n/a                          n/a            n/a        n/a       n/a         r17_release_1_4.rst
+                                                                       20
+103  d536abe           speed grade's mutants, seed 1                   27 of 30, 17 of 20                n/a                          n/a            n/a        n/a       n/a         r17_release_1_4.rst
+104  d536abe           speed grade's mutants, seed 2                   25 of 30, 18 of 20                n/a                          n/a            n/a        n/a       n/a         r17_release_1_4.rst
+105  d536abe           derivative's figures recorded                   17 figures                        +0.290 sign-off              0              +0.076     none      n/a         r17_release_1_4.rst
+106  d536abe           block's figures recorded                        17 figures                        +0.551 sign-off              0              +0.067     none      n/a         r17_release_1_4.rst
+107  d536abe           speed grade's figures recorded                  17 figures                        +0.157 sign-off              0              +0.075     none      n/a         r17_release_1_4.rst
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================

@@ -3,36 +3,36 @@ jerome_wfs,bench_frame_interval_cycles,262144
 jerome_wfs,bench_frames_start_ns,820265
 jerome_wfs,bench_raw_latency_cycles,2
 jerome_wfs,bench_record_latency_cycles,557
-jerome_wfs,cell_area_um2,2.3708e+06
+jerome_wfs,cell_area_um2,2.36845e+06
 jerome_wfs,core_area_um2,6.18417e+06
 jerome_wfs,die_area_um2,6.29555e+06
-jerome_wfs,excepted_endpoints,3116
+jerome_wfs,excepted_endpoints,3046
 jerome_wfs,exceptions,20
-jerome_wfs,hold_slack_ns,0.068139
+jerome_wfs,hold_slack_ns,0.066766
 jerome_wfs,max_delays_ns,18
 jerome_wfs,period_ns,8
-jerome_wfs,power_mw,60.2749
-jerome_wfs,setup_slack_ns,0.444704
-jerome_wfs,synth_cells,100809
-jerome_wfs,timed_endpoints,82532
-jerome_wfs,wire_length_um,8.69483e+06
+jerome_wfs,power_mw,61.119
+jerome_wfs,setup_slack_ns,0.550982
+jerome_wfs,synth_cells,100708
+jerome_wfs,timed_endpoints,82328
+jerome_wfs,wire_length_um,8.54773e+06
 jerome_wfs_143,bench_frame_interval_cycles,262144
 jerome_wfs_143,bench_frames_start_ns,837250
 jerome_wfs_143,bench_raw_latency_cycles,2
 jerome_wfs_143,bench_record_latency_cycles,566
-jerome_wfs_143,cell_area_um2,2.43316e+06
+jerome_wfs_143,cell_area_um2,2.41521e+06
 jerome_wfs_143,core_area_um2,6.18417e+06
 jerome_wfs_143,die_area_um2,6.29555e+06
-jerome_wfs_143,excepted_endpoints,3220
+jerome_wfs_143,excepted_endpoints,3154
 jerome_wfs_143,exceptions,20
-jerome_wfs_143,hold_slack_ns,0.086575
+jerome_wfs_143,hold_slack_ns,0.075492
 jerome_wfs_143,max_delays_ns,25
 jerome_wfs_143,period_ns,7
-jerome_wfs_143,power_mw,69.5167
-jerome_wfs_143,setup_slack_ns,0.146164
-jerome_wfs_143,synth_cells,101936
-jerome_wfs_143,timed_endpoints,85788
-jerome_wfs_143,wire_length_um,9.3413e+06
+jerome_wfs_143,power_mw,69.119
+jerome_wfs_143,setup_slack_ns,0.157343
+jerome_wfs_143,synth_cells,101973
+jerome_wfs_143,timed_endpoints,85584
+jerome_wfs_143,wire_length_um,9.13423e+06
 jerome_wfs_eco1,bench_frame_interval_cycles,262144
 jerome_wfs_eco1,bench_frames_start_ns,820265
 jerome_wfs_eco1,bench_raw_latency_cycles,2
@@ -54,16 +54,16 @@ jerome_wfs_m3,bench_frame_interval_cycles,262144
 jerome_wfs_m3,bench_frames_start_ns,410665
 jerome_wfs_m3,bench_raw_latency_cycles,2
 jerome_wfs_m3,bench_record_latency_cycles,557
-jerome_wfs_m3,cell_area_um2,1.63835e+06
+jerome_wfs_m3,cell_area_um2,1.62567e+06
 jerome_wfs_m3,core_area_um2,3.97079e+06
 jerome_wfs_m3,die_area_um2,4.05916e+06
-jerome_wfs_m3,excepted_endpoints,2766
+jerome_wfs_m3,excepted_endpoints,2708
 jerome_wfs_m3,exceptions,20
-jerome_wfs_m3,hold_slack_ns,0.071347
+jerome_wfs_m3,hold_slack_ns,0.076353
 jerome_wfs_m3,max_delays_ns,18
 jerome_wfs_m3,period_ns,8
-jerome_wfs_m3,power_mw,53.4386
-jerome_wfs_m3,setup_slack_ns,0.552795
-jerome_wfs_m3,synth_cells,65460
-jerome_wfs_m3,timed_endpoints,61883
-jerome_wfs_m3,wire_length_um,6.16529e+06
+jerome_wfs_m3,power_mw,52.0678
+jerome_wfs_m3,setup_slack_ns,0.290088
+jerome_wfs_m3,synth_cells,65651
+jerome_wfs_m3,timed_endpoints,61680
+jerome_wfs_m3,wire_length_um,6.16383e+06
