@@ -54,11 +54,11 @@ SETTINGS := flow/settings.tcl tools/layout_hooks.tcl
 all: gds
 
 # a stage reruns when the content of its inputs changes: each stamp holds their hashes and is
-# rewritten only when those differ, so its date moves only then.
+# rewritten only when those differ, so its date moves only then. The new list is written under the
+# shell's own name, because two makes that check the same stamp at once raced on one file (run 109).
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # synthesis
@@ -498,6 +498,7 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) -j4 ci-function final m3-final speed-final
 	$(MAKE) -j4 ci-flow-checks block-bench-row0 ci-m3 ci-speed
+	$(MAKE) gds
 	$(MAKE) -j2 ci-layout block-verify
 
 # the derivative: its function checks, its flow's routing and slack, its early run, floorplan check
