@@ -466,7 +466,10 @@ test-sram-inputs: $(FLOW)/final.def scripts/sram_inputs_test.sh
 	sh scripts/sram_inputs_test.sh $(SYNTH)/$(TOP).v $(FLOW)/checks/sram_inputs $(SRAM_INPUT_ARGS)
 
 # own checks of the block's layout, and their tests on damaged inputs
-BLOCK_EQUIV = EQUIV_RTL="$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/eco2.json"))["files"]))')"
+# on release 1.4's layout the first AND2 before a one-bit output's register feeds a data word, behind
+# which the checker found no trace to the difference (run 110); the NAND2 before slope_valid serves
+BLOCK_EQUIV = EQUIV_RTL="$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/eco2.json"))["files"]))')" \
+	EQUIV_SWAP="sg13g2_nand2_1 sg13g2_nor2_1"
 BLOCK_GATESIM = GATESIM_TB=$(BLOCK_SRC)/tb
 
 block-checks: gds

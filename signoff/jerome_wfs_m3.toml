@@ -64,6 +64,14 @@ scheme = "qualified"
 from = ["u_ring_bridge.resp_error", "u_ring_bridge.resp_rdata"]
 reason = "the response held by the core half, taken by the ring half only when the acknowledge toggle has changed after four flops"
 
+# at three modes synthesis folded the reset bypass into these gates' enables as an AOI with a term
+# rst_core_n AND (the clocked copy OR stage2), which the other terms already cover when test_mode is low
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_config_regs.u_cg_bank.u_cell.GATE", "u_slope_unit.u_cg_ref.u_cell.GATE", "u_slope_unit.u_cg_write.u_cell.GATE"]
+reason = "the clock gates of the SRAM-side registers open while rst_sram_n is low; synthesis left a redundant term of the reset pin in their enables, ANDed with the clocked reset copy or the synchronizer's output, so with test_mode low the pin cannot change an enable that those levels do not already set"
+
 # record slots 3 to 7 (bits 96 to 255) carry no mode at MODES = 3 and are tied to zero
 [[allow]]
 what = "constant_output"
