@@ -49,9 +49,11 @@ fresh lost
 grep -v "^pix_valid " "$work/ports_shift_fast_handoff.txt" > "$out/lost/ports_shift_fast_handoff.txt"
 expect lost "FAIL: constraints shift fast: ports differ"
 
-# a model whose clock-to-output is 30 ps short
+# a model whose clock-to-output is 50 ps off, more than twice the check's 20 ps, so that it fails
+# whatever the model's own difference within them (30 ps passed on the derivative of run 108, whose
+# model read 10.7 ps short there)
 fresh model
-awk '$1 == "raw_out_data[0]" { $2 = $2 + 0.030 } { print }' "$work/ports_func_fast_model.txt" > "$out/model/ports_func_fast_model.txt"
+awk '$1 == "raw_out_data[0]" { $2 = $2 + 0.050 } { print }' "$work/ports_func_fast_model.txt" > "$out/model/ports_func_fast_model.txt"
 expect model "FAIL: model fast: raw-frame output, clock to output"
 
 # an unreadable slack line
