@@ -36,7 +36,7 @@ The plan was reviewed against the requirements before design work, and again in 
      - high
      - Either reset clears both halves of the bridge through a synchronizer; packets to the node get ERROR until both halves are out of reset; a request whose start meets the core's synchronized reset level low is ended with ERROR, also when that level rises in the next ring cycle; minimum reset length three ring cycles.
      - bench run resets (each reset alone in each cycle of a transfer, then an access; then a request header on each clk_ring edge before and during a minimum-length core reset, at clk_ring 40 and 8.777 ns)
-     - passes on the block, the derivative and the speed grade of release 1.4 (bench run resets). The request sweep was added in release 1.4, and release 1.1's bridge fails it
+     - passes on the block, the derivative and the speed grade of release 1.4 (bench run resets, runs 100 to 102 and the sign-offs of runs 108 and 113). The request sweep was added in release 1.4, and release 1.1's bridge fails it
    * - R5
      - A matrix write waits for the engine while a second packet for the node arrives and is lost with no report.
      - medium

@@ -1,17 +1,17 @@
 Jerome-WFS integration notes
 ============================
 
-The block is delivered as one flat hard macro, ``jerome_wfs``, 3160.32 x 1992.06 um, with its pins on the edges that the abutting blocks face, its supplies on TopMetal1 and TopMetal2 left to the chip. The figures in these notes are from the release layout, run 39 of the run table.
+The block is delivered as one flat hard macro, ``jerome_wfs``, 3160.32 x 1992.06 um, with its pins on the edges that the abutting blocks face, its supplies on TopMetal1 and TopMetal2 left to the chip. The figures in these notes are from release 1.1's layout (runs 39 to 48 of the run table) unless a run of release 1.4 is named. Release 1.4 keeps its pins, outline and budgets; its own clock latencies, hand-off numbers and pin capacitances are in its views (``make views``), and its main figures in the release notes (Release 1.4).
 
-Release 1.1
+Release 1.4
 -----------
 
-Release 1.1 changes only the ring bridge's behaviour across a reset (specification, Accesses across a reset). It is a metal-only ECO on the 1.0 layout: two clock gate enables are moved to nets that already carried their new functions, four nets are routed again, and no cell is added, moved or removed. The pins, the outline, the clock trees and their latencies, the supply and the base layers are those of 1.0, and the figures of these notes stand for 1.1 as well (runs 47 and 48, sign-off of the ECO, and its views check). The hand-off views of 1.1 are written from the ECO's layout to build/eco1/flow/views. The host sees two changes at the ring port: an access that ended with ERROR is answered with ERROR across a core reset, and a write that the core half has taken across a ring reset is made as a write. The ring clock may be as fast as the core clock for the bridge, though timing is signed off with clk_ring at 40 ns only. The ID word still reads version 1, since it gives the version of the register map, which 1.1 keeps.
+Release 1.4 mends three defects of the RTL (release notes, Release 1.4) and lays the block out anew from the mended sources. The pins (name, layer and rectangle), the outline, the ports, the modes and the port budgets in ns are those of release 1.1, which was a metal-only ECO on the 1.0 layout, so release 1.4 is a drop-in part for the same chip slot. The clock trees, the placement and every figure that comes from the layout are new, and the views of release 1.4 replace those of 1.1. The host sees three changes: no frame is lost beside a grid write, a ring request that meets a short core reset is answered with ERROR or its own response (interface manual, Ring packets), and a core reset leaves every SRAM word that no access addressed as it was. The ID word still reads version 1, since it gives the version of the register map, which is unchanged.
 
 Views
 -----
 
-``make views`` writes the views from the finished layout that ships (the ECO's since release 1.1) to build/eco1/flow/views and checks them against it (``make test-view-checks`` shows that check failing on damaged views). Each timing view is written in a session with only its own corner loaded.
+``make views`` writes the views from the finished layout to build/flow/views and checks them against it (``make test-view-checks`` shows that check failing on damaged views). Each timing view is written in a session with only its own corner loaded.
 
 =============================== ======== ==================================================================
 File                            Corner   Contents
@@ -108,7 +108,7 @@ clk_ring  slow     1.296        1.231, 1.361       0.072        --
 clk_ring  fast     0.563        0.535, 0.591       0.027        --
 ========= ======== ============ ================== ============ =================
 
-clk_core reaches 18,719 registers and the twelve SRAMs, clk_ring 424 registers. The reference register is the one nearest the mean at every corner (u_output_stage.g_slot[7].mode_value[27] on clk_core and u_ring_node.req_addr[14] on clk_ring).
+On release 1.4's layout the registers' mean arrival is 2.704 ns at the slow corner and 1.164 ns at the fast corner on clk_core, and 1.209 and 0.515 ns on clk_ring (run 108), so the numbers of its hand-off constraints differ from the table below by the change of the reference register's arrival, about 0.35 ns at the slow corner on clk_core, larger on inputs and smaller on outputs. clk_core reaches 18,719 registers and the twelve SRAMs, clk_ring 424 registers (release 1.1). The reference register is the one nearest the mean at every corner (u_output_stage.g_slot[7].mode_value[27] on clk_core and u_ring_node.req_addr[14] on clk_ring).
 
 The port budgets below count from the registers' mean arrival. A chip whose registers at the block's ports are clocked that much later than the block's clock pins meets the budgets as signed off. Where the chip's tree reaches them earlier or later, the difference comes off or on the budgets, and the hand-off constraints, which give the budgets as numbers from the clock pins, show it directly.
 

@@ -1,9 +1,45 @@
 Jerome-WFS release notes
 ========================
 
-This manual gives the history of each signed-off release of Jerome-WFS, newest first, then the project's own scripts that ``make signoff`` runs after the sign-off command, and continuous integration. Every figure names the run that measured it; the runs are listed in the run table, and each run that decided something has a record of its own. Release 1.1 (``jerome_wfs_eco1``) is the version of the block that ships, release 1.2 adds the three-mode derivative ``jerome_wfs_m3``, and release 1.3 the 143 MHz speed grade ``jerome_wfs_143``, released without sign-off because one run of the locked bench failed on the bench's own rule. Release 1.3.1 signs the speed grade off on the corrected bench. The README gives their targets against the figures of runs 48, 57 and 93, what is open and the known weaknesses.
+This manual gives the history of each signed-off release of Jerome-WFS, newest first, then the project's own scripts that ``make signoff`` runs after the sign-off command, and continuous integration. Every figure names the run that measured it; the runs are listed in the run table, and each run that decided something has a record of its own. Release 1.4 is the version that ships, in three configurations: the block ``jerome_wfs``, the three-mode derivative ``jerome_wfs_m3`` (first released as 1.2) and the 143 MHz speed grade ``jerome_wfs_143`` (first released as 1.3, signed off as 1.3.1). Release 1.1 (``jerome_wfs_eco1``) was a metal-only ECO of the block on the 1.0 layout. The README gives the targets of release 1.4 against the figures of run 108, what is open and the known weaknesses.
 
 Files are named as they were at each release. The pending list, signoff/pending at the releases, has been tb/pending since commit 3c0103c.
+
+Release 1.4
+-----------
+
+Version 1.4 mends three defects in the RTL that the block, the derivative and the speed grade share, and lays each configuration out anew. It replaces releases 1.1, 1.2 and 1.3.1 as the versions that ship.
+
+- A frame whose pix_sof came two or three cycles after a legal grid write was ignored as if its grid were illegal: the grid check ran in a pipeline that held GRID_STATUS low for two cycles after every grid write, and the frame control took that as the verdict. The check now gives its verdict on the registers of the same cycle.
+- A ring request whose start met the last ring cycle of the core's synchronized reset level was never answered, and the node then answered BUSY to every request until the next reset. The ring half now ends such a start with ERROR.
+- The registers in front of every SRAM's address, A_MEN and A_WEN took the core reset asynchronously, so a reset falling just before a clock edge could put a write in another word. They now take a copy of the core reset that asserts on the first clk_core edge after the synchronizer's output falls and releases with it.
+
+The change is eco/eco2.patch (RTL and bench), which make applies after release 1.1's patch. The derivative's and the speed grade's patches were rebuilt on it, and the speed grade's carries its host stage's part of the third mend. Two bench sweeps in tb/bench_mends.svh, at the end of host_traffic and resets, fail on the sources of release 1.1 and of the speed grade of 1.3.1 and pass on the mended ones (bench notes, Grid writes and requests at a core reset). The SRAM input check (scripts/sram_inputs.py) fails on the netlists of releases 1.1, 1.2 and 1.3.1 (178, 168 and 178 register pins) and passes on the synthesized and final netlists of all three mended layouts. No zero-delay simulation shows the third defect.
+
+Each configuration is laid out by the same flow as before, from the patched sources, with the pins of its first release placed from a table (flow/jerome_wfs_pins.txt for the block and the speed grade, derivative/jerome_wfs_m3_pins.txt for the derivative) and the same outline, so it is a drop-in part (runs 96 to 98). The 1.0 layout and the 1.1 ECO on it are no longer built. Their scripts stay in the tree and run at commit b69bcf0, whose make also rebuilds the released layouts of 1.2 and 1.3. The derivative's pin table was written from the 1.2 final DEF rebuilt at that commit, whose hash is the release's.
+
+Run 108, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 974c6a4 with an empty build folder, beside the project's checkout so that the lock was compared, rebuilt the three layouts and found their final DEFs equal to those of runs 96 to 98 (``make released-defs``, whose test failed a DEF with one coordinate changed). The sign-offs ran one after another:
+
+========================== =========== =========== =========== ======== ======== ====================== ==========
+Run 108                    func setup  func hold   shift setup Power    Skew     IR drop, VDD and VSS   DRC, LVS
+                           (ns)        (ns)        (ns)        (mW)     (ns)
+========================== =========== =========== =========== ======== ======== ====================== ==========
+block                      +0.551      +0.067      +4.681      61.1     0.267    0.090%, 0.118%         0, clean
+derivative                 +0.290      +0.076      +6.128      52.1     0.222    0.057%, 0.038%         0, clean
+speed grade (7.0 ns)       +0.157      +0.075      +5.677      69.1     0.279    0.066%, 0.091%         0, clean
+========================== =========== =========== =========== ======== ======== ====================== ==========
+
+``SIGNOFF PASS jerome_wfs`` and ``SIGNOFF PASS jerome_wfs_143`` (30 passed each; not applicable: frozen, rebuilt, levels, faults). The derivative's sign-off failed crossings alone: at three modes synthesis folded the reset bypass and the OR with the clocked reset copy into an AOI with a term rst_core_n AND (stage2 OR the copy), which the other terms cover with test_mode low, and the check followed the pin into the enables of three clock gates (u_cg_bank, u_cg_ref, u_cg_write). Commit 72d1b8c lists that crossing with scheme other and its reason. Run 111 passed crossings with it, and run 113 signed the derivative off on the same layout with the release bars: ``SIGNOFF PASS jerome_wfs_m3: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (45 minutes, with CI beside it). The record checks found every figure that runs 105 to 107 recorded. DRC ran 590 rules on each GDS. The clk_core latency at the slow corner is 2.704 ns on the block (2.351 on release 1.1), 2.222 ns on the derivative and 2.546 ns on the speed grade.
+
+The own scripts then ran on each layout. The pin, SRAM input, floorplan, route, TopMetal2, equivalence, scan-shift and reset-from-unknown checks passed on all three, and the hand-off views of all three passed their checks. The tests of those checks on damaged inputs ran on the block up to its equivalence test; CI's run 114 then passed all of them on the block. On the derivative and the speed grade the fanout failure ended the step before its tests, so they were not run on release 1.4's layouts. These items failed:
+
+- Register fanout: u_config_regs.px[11] drives 18 loads in the derivative and 17 in the speed grade (limit 16). The grid check now reads the pitch register, which feeds the frame control's sample, its adder and the register read as well. The block keeps 16. A copy of px for the check, loaded with it, gives 16 at synthesis on both, and is left for a layout of its own.
+- The views check's test with a model whose raw_out_data[0] clock-to-output is 30 ps off passed on the derivative's views, where a failure was expected: that model reads 10.7 ps short there, and the damage left it at +19.3 ps, within the check's 20 ps. The test now moves it 50 ps, and every damaged case then fails on the same views (commit c2cc8cc).
+- The equivalence tests on a damaged netlist of the block and of the derivative ended inconclusive (eqcheck exit 2: no relation between the registers was found), with an AND2 swapped before slope_data[41] and before slope_valid. With a NAND2 before slope_valid on the block and an OR2 before slope_valid on the derivative the checker found the damage (exit 1), and those swaps now stand in the build (commits 72d1b8c and 5d1b543). The proofs of the undamaged netlists ended EQUIVALENT on all three.
+
+Continuous integration's script failed twice on clean clones before it passed: two makes of its last step raced on one stamp file (run 109, mended in commit 2d38dec), and the block's equivalence test ended inconclusive (run 110). Run 114, on a clean clone of commit 5d1b543 with an empty HOME, passed in 34 minutes, with release and sign-off runs beside it.
+
+For chip integration nothing changes in the pins, the outline, the ports, the modes or the port budgets in ns. Every figure that comes from the layout does: the clock latencies and spread, the numbers of the hand-off constraints, the timing models, the pin capacitances, the scan chains, power and IR drop. The hand-off views of release 1.4 are written by ``make views``, ``make m3-views`` and ``make speed-views`` to build/flow/views, build/m3/flow/views and build/jerome_wfs_143/flow/views. The host sees three changes: no frame is lost beside a grid write, a request that meets a short core reset is answered with ERROR or its own response and the node then serves normally, and a core reset leaves every SRAM word that no access addressed as it was.
 
 Release 1.3.1
 -------------

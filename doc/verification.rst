@@ -80,7 +80,7 @@ Complete frames are used only where a case needs one: two in workload, which giv
 
 The tables and matrices are written only where the engine reads them for the grids of the case: table rows 0 to ny - 1 in all 32 columns and matrix words ``16 r + k`` for r < ny in every bank. Unwritten words start random in a gate-level run, so a case must never use a larger grid than its setup covers.
 
-All bench runs together must finish within 40 s in Verilator. The generator estimates each case's length in core cycles at clk_core 8 ns, with 30 cycles for a setup write (clk_ring at 10 ns), the items themselves and 5,000 cycles at the end of the run, and stops with an error when a case exceeds its budget. It also checks that the writes made during an item fit in it at 90 cycles each, the cost with clk_ring at 40 ns.
+All bench runs together should finish within 40 s in Verilator, the bench's time in the design description. Release 1.4's sweeps in host_traffic and resets take the twelve runs to 74 s on the block, 75 s on the speed grade and 49 s on the derivative (runs 100 to 102), over that time, which makes the gate-level and mutant checks slower. The generator estimates each case's length in core cycles at clk_core 8 ns, with 30 cycles for a setup write (clk_ring at 10 ns), the items themselves and 5,000 cycles at the end of the run, and stops with an error when a case exceeds its budget. It also checks that the writes made during an item fit in it at 90 cycles each, the cost with clk_ring at 40 ns.
 
 ================ ======= =========== ===========
 Case             Setup   Estimated   Budget

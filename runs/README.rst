@@ -151,4 +151,14 @@ Run  Commit            What                                            Stage rea
 105  d536abe           derivative's figures recorded                   17 figures                        +0.290 sign-off              0              +0.076     none      n/a         r17_release_1_4.rst
 106  d536abe           block's figures recorded                        17 figures                        +0.551 sign-off              0              +0.067     none      n/a         r17_release_1_4.rst
 107  d536abe           speed grade's figures recorded                  17 figures                        +0.157 sign-off              0              +0.075     none      n/a         r17_release_1_4.rst
+108  974c6a4           make signoff --release, clean clone of 974c6a4  block and speed PASS, m3 FAIL     +0.551 sign-off              0              +0.067     none      0           r17_release_1_4.rst
+                                                                       (crossings); own checks fail
+109  974c6a4           CI script on a clean clone of 974c6a4           CI, FAIL: two makes raced on a    n/a                          n/a            n/a        n/a       n/a         r17_release_1_4.rst
+                                                                       stamp
+110  2d38dec           CI script on a clean clone of 2d38dec           CI, FAIL: equivalence test        n/a                          n/a            n/a        n/a       n/a         r17_release_1_4.rst
+                                                                       inconclusive on the block
+111  72d1b8c           derivative's crossings with the new entry       crossings pass                    n/a                          n/a            n/a        n/a       n/a         r17_release_1_4.rst
+112  72d1b8c           equivalence tests with other swaps              NAND2 (block), OR2 (m3) found     n/a                          n/a            n/a        n/a       n/a         r17_release_1_4.rst
+113  72d1b8c           derivative's sign-off, release bars             sign-off, PASS in 45 minutes      +0.290 sign-off              0              +0.076     none      0           r17_release_1_4.rst
+114  5d1b543           CI script on a clean clone of 5d1b543           CI, pass in 34 minutes            n/a                          n/a            n/a        n/a       n/a         r17_release_1_4.rst
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================
