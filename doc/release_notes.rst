@@ -35,7 +35,7 @@ The own scripts then ran on each layout. The pin, SRAM input, floorplan, route, 
 
 - Register fanout: u_config_regs.px[11] drives 18 loads in the derivative and 17 in the speed grade (limit 16). The grid check now reads the pitch register, which feeds the frame control's sample, its adder and the register read as well. The block keeps 16. A copy of px for the check, loaded with it, gives 16 at synthesis on both, and is left for a layout of its own.
 - The views check's test with a model whose raw_out_data[0] clock-to-output is 30 ps off passed on the derivative's views, where a failure was expected: that model reads 10.7 ps short there, and the damage left it at +19.3 ps, within the check's 20 ps. The test now moves it 50 ps, and every damaged case then fails on the same views (commit c2cc8cc).
-- The equivalence tests on a damaged netlist of the block and of the derivative ended inconclusive (eqcheck exit 2: no relation between the registers was found), with an AND2 swapped before slope_data[41] and before slope_valid. With a NAND2 before slope_valid on the block and an OR2 before slope_valid on the derivative the checker found the damage (exit 1), and those swaps now stand in the build (commits 72d1b8c and 5d1b543). The proofs of the undamaged netlists ended EQUIVALENT on all three.
+- The equivalence tests on a damaged netlist of the block and of the derivative ended inconclusive (eqcheck exit 2: no relation between the registers was found), with an AND2 swapped before slope_data[41] and before slope_valid. With a NAND2 before slope_valid on the block and an OR2 before slope_valid on the derivative the checker found the damage (exit 1), and those swaps now stand in the build (commits 72d1b8c and 5d1b543). The proofs of the undamaged netlists ended EQUIVALENT on all three. Run alone afterwards (runs 115 and 116), the speed grade's tests all passed, and the derivative's equivalence test ended inconclusive again with the OR2 swap at eight threads, so it stays open there.
 
 Continuous integration's script failed twice on clean clones before it passed: two makes of its last step raced on one stamp file (run 109, mended in commit 2d38dec), and the block's equivalence test ended inconclusive (run 110). Run 114, on a clean clone of commit 5d1b543 with an empty HOME, passed in 34 minutes, with release and sign-off runs beside it.
 

@@ -161,4 +161,7 @@ Run  Commit            What                                            Stage rea
 112  72d1b8c           equivalence tests with other swaps              NAND2 (block), OR2 (m3) found     n/a                          n/a            n/a        n/a       n/a         r17_release_1_4.rst
 113  72d1b8c           derivative's sign-off, release bars             sign-off, PASS in 45 minutes      +0.290 sign-off              0              +0.076     none      0           r17_release_1_4.rst
 114  5d1b543           CI script on a clean clone of 5d1b543           CI, pass in 34 minutes            n/a                          n/a            n/a        n/a       n/a         r17_release_1_4.rst
+115  c2cc8cc           derivative's check tests alone                  FAIL: equivalence test            n/a                          n/a            n/a        n/a       n/a         r17_release_1_4.rst
+                                                                       inconclusive again
+116  c2cc8cc           speed grade's check tests alone                 all pass                          n/a                          n/a            n/a        n/a       n/a         r17_release_1_4.rst
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================

@@ -82,3 +82,9 @@ Continuous integration
 ----------------------
 
 Run 109, CI's script on a clean clone of 974c6a4 with an empty HOME, failed in its last step, where ci-layout and block-verify run side by side and both checked build/flow/stamps/final.sha: one make moved the other's temporary file away (``mv: cannot stat 'build/flow/stamps/final.sha.new'``). Commit 2d38dec writes each stamp's new list under the shell's own name and builds the GDS before that step. Run 110, on 2d38dec, failed on the block's equivalence test alone (above). Run 114, on 5d1b543: passed in 34 minutes (``CI EXIT 0``).
+
+Check tests of the derivative and the speed grade (runs 115 and 116)
+--------------------------------------------------------------------
+
+Run 108 never reached the derivative's and the speed grade's tests of the own checks on damaged inputs, so they ran alone on the same layouts. On the speed grade every test passed, its equivalence test with the NAND2 before slope_last found not equivalent. On the derivative every test passed up to the equivalence test, which ended inconclusive with the OR2 before slope_valid that run 112 had found not equivalent with four threads (``Verdict: INCONCLUSIVE (exit 2)``, eight threads). The test is therefore open on the derivative, and its scan-shift and reset-from-unknown tests were not reached.
+
