@@ -55,15 +55,16 @@ equiv:
 	@grep -h "Verdict" $(EQUIV_LOG) || true
 	@test "$$(cat $(EQUIV_DIR)/status)" = 0 || { echo "equiv: eqcheck exit $$(cat $(EQUIV_DIR)/status)"; exit 1; }
 
-# one AND2 before an output register turned into an OR2, or the gates that EQUIV_SWAP names: the
-# check has to find the difference (exit 1)
+# one AND2 before an output register turned into an OR2, or the gates that EQUIV_SWAP names, before
+# the output EQUIV_SWAP_PORT where it is given: the check has to find the difference (exit 1)
 EQUIV_DAMAGED_DIR = $(FLOW)/equiv/damaged
 EQUIV_SWAP ?= sg13g2_and2_1 sg13g2_or2_1
+EQUIV_SWAP_PORT ?=
 
 equiv-test:
 	@mkdir -p $(EQUIV_DAMAGED_DIR)
 	python3 tools/equiv_netlist.py $(EQUIV_NETLIST) $(EQUIV_DAMAGED_DIR)/final.v --swap $(EQUIV_SWAP) \
-	    --unseen-port scan_out
+	    $(if $(EQUIV_SWAP_PORT),--port $(EQUIV_SWAP_PORT)) --unseen-port scan_out
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv \
 	        EQUIV_NETLIST=$(EQUIV_DAMAGED_DIR)/final.v EQUIV_DIR=$(EQUIV_DAMAGED_DIR)/run \
 	        EQUIV_LOG=$(FLOW)/logs/equiv_test.log; then \

@@ -40,7 +40,7 @@ def output_bits(text):
     return bits
 
 
-def swap_gate(text, old_cell, new_cell, skipped_ports):
+def swap_gate(text, old_cell, new_cell, skipped_ports, port=None):
     ports = {bit for bit in output_bits(text) if bit.split("[")[0] not in skipped_ports}
     registers = {}
     buffered = {}
@@ -93,8 +93,11 @@ def swap_gate(text, old_cell, new_cell, skipped_ports):
         if found:
             found_gates.append((match, name, found))
     found_gates.sort(key=lambda gate: "[" in gate[2][1])
+    if port:
+        found_gates = [gate for gate in found_gates if gate[2][1] == port]
     if not found_gates:
-        sys.exit(f"equiv_netlist: no {old_cell} within three gates of a register before an output")
+        sys.exit(f"equiv_netlist: no {old_cell} within three gates of a register before "
+                 f"{port or 'an output'}")
     match, name, found = found_gates[0]
     text = text[:match.start(1)] + new_cell + text[match.end(1):]
     print(f"equiv_netlist: {name} changed from {old_cell} to {new_cell}; "
@@ -108,6 +111,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--remove-port", action="append", default=[], metavar="PORT")
     parser.add_argument("--swap", nargs=2, metavar=("CELL", "NEW_CELL"))
+    parser.add_argument("--port", help="take the gate before this output")
     parser.add_argument("--unseen-port", action="append", default=[], metavar="PORT",
                         help="an output that the check will not see, so the swap must not rest on it")
     args = parser.parse_args()
@@ -117,7 +121,7 @@ def main():
     for port in args.remove_port:
         text = remove_port(text, port)
     if args.swap:
-        text = swap_gate(text, args.swap[0], args.swap[1], args.unseen_port)
+        text = swap_gate(text, args.swap[0], args.swap[1], args.unseen_port, args.port)
     with open(args.output, "w") as target:
         target.write(text)
 
