@@ -515,9 +515,11 @@ ci-m3: m3-src
 M3_CONFIG := signoff/jerome_wfs_m3.toml
 M3_MAKE = $(MAKE) DESIGN=jerome_wfs_m3
 M3_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("derivative/jerome_wfs_m3.json"))["files"]))')
-# on release 1.4's layout the checker ended inconclusive on the AND2 and the NAND2 that the search
-# takes first (before slope_valid and slope_last); the OR2 before slope_valid serves
-M3_EQUIV = EQUIV_TOP=jerome_wfs_m3 EQUIV_RTL="$(M3_RTL)" EQUIV_SWAP="sg13g2_or2_1 sg13g2_and2_1"
+# behind slope_valid and rec_valid the checker found no trace to the difference within its time,
+# also after a decision at another load (runs 115 and 124); the ring node's few registers let it
+# find one behind ring_out_valid in about a minute
+M3_EQUIV = EQUIV_TOP=jerome_wfs_m3 EQUIV_RTL="$(M3_RTL)" EQUIV_SWAP="sg13g2_and2_1 sg13g2_or2_1" \
+	EQUIV_SWAP_PORT=ring_out_valid
 M3_GATESIM = GATESIM_TB=$(M3_SRC)/tb
 
 .PHONY: m3-checks m3-check-tests m3-verify signoff-m3 ci-m3
