@@ -20,19 +20,19 @@ jerome_wfs_143,bench_frame_interval_cycles,262144
 jerome_wfs_143,bench_frames_start_ns,837250
 jerome_wfs_143,bench_raw_latency_cycles,2
 jerome_wfs_143,bench_record_latency_cycles,566
-jerome_wfs_143,cell_area_um2,2.41521e+06
+jerome_wfs_143,cell_area_um2,2.4188e+06
 jerome_wfs_143,core_area_um2,6.18417e+06
 jerome_wfs_143,die_area_um2,6.29555e+06
-jerome_wfs_143,excepted_endpoints,3154
+jerome_wfs_143,excepted_endpoints,3178
 jerome_wfs_143,exceptions,20
-jerome_wfs_143,hold_slack_ns,0.075492
+jerome_wfs_143,hold_slack_ns,0.084136
 jerome_wfs_143,max_delays_ns,25
 jerome_wfs_143,period_ns,7
-jerome_wfs_143,power_mw,69.119
-jerome_wfs_143,setup_slack_ns,0.157343
-jerome_wfs_143,synth_cells,101973
-jerome_wfs_143,timed_endpoints,85584
-jerome_wfs_143,wire_length_um,9.13423e+06
+jerome_wfs_143,power_mw,69.6735
+jerome_wfs_143,setup_slack_ns,0.023795
+jerome_wfs_143,synth_cells,101880
+jerome_wfs_143,timed_endpoints,85656
+jerome_wfs_143,wire_length_um,9.27142e+06
 jerome_wfs_eco1,bench_frame_interval_cycles,262144
 jerome_wfs_eco1,bench_frames_start_ns,820265
 jerome_wfs_eco1,bench_raw_latency_cycles,2
@@ -54,16 +54,16 @@ jerome_wfs_m3,bench_frame_interval_cycles,262144
 jerome_wfs_m3,bench_frames_start_ns,410665
 jerome_wfs_m3,bench_raw_latency_cycles,2
 jerome_wfs_m3,bench_record_latency_cycles,557
-jerome_wfs_m3,cell_area_um2,1.62567e+06
+jerome_wfs_m3,cell_area_um2,1.64702e+06
 jerome_wfs_m3,core_area_um2,3.97079e+06
 jerome_wfs_m3,die_area_um2,4.05916e+06
-jerome_wfs_m3,excepted_endpoints,2708
+jerome_wfs_m3,excepted_endpoints,2724
 jerome_wfs_m3,exceptions,20
-jerome_wfs_m3,hold_slack_ns,0.076353
+jerome_wfs_m3,hold_slack_ns,0.070737
 jerome_wfs_m3,max_delays_ns,18
 jerome_wfs_m3,period_ns,8
-jerome_wfs_m3,power_mw,52.0678
-jerome_wfs_m3,setup_slack_ns,0.290088
-jerome_wfs_m3,synth_cells,65651
-jerome_wfs_m3,timed_endpoints,61680
-jerome_wfs_m3,wire_length_um,6.16383e+06
+jerome_wfs_m3,power_mw,54.4518
+jerome_wfs_m3,setup_slack_ns,0.774435
+jerome_wfs_m3,synth_cells,65508
+jerome_wfs_m3,timed_endpoints,61751
+jerome_wfs_m3,wire_length_um,6.18181e+06
