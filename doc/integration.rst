@@ -1,7 +1,7 @@
 Jerome-WFS integration notes
 ============================
 
-The block is delivered as one flat hard macro, ``jerome_wfs``, 3160.32 x 1992.06 um, with its pins on the edges that the abutting blocks face, its supplies on TopMetal1 and TopMetal2 left to the chip. The figures in these notes are from release 1.1's layout (runs 39 to 48 of the run table) unless a run of release 1.4 is named. Release 1.4 keeps its pins, outline and budgets; its own clock latencies, hand-off numbers and pin capacitances are in its views (``make views``), and its main figures in the release notes (Release 1.4).
+The block is delivered as one flat hard macro, ``jerome_wfs``, 3160.32 x 1992.06 um, with its pins on the edges that the abutting blocks face, its supplies on TopMetal1 and TopMetal2 left to the chip. The block's figures in these notes are those of release 1.4's layout and views, and each names the run of the run table that made it.
 
 Release 1.4
 -----------
@@ -40,9 +40,9 @@ fast       sg13g2_stdcell_fast_1p32V_m40C         RM_IHPSG13_1P_512x64_c2_bm_bis
                                                   fast_1p32V_m55C
 ========== ====================================== ======================================== ==========
 
-The parasitics are extracted as sign-off extracts them (the kit's pattern rules and the technology LEF's cut resistances). On the release layout every net's capacitance is within 0.001 fF of sign-off's files at both corners (run 40, compared by hand). The hand-off constraints read on the flat layout give every port the slack that the committed constraints give, within 1 ps, in both modes and at both corners.
+The parasitics are extracted as sign-off extracts them (the kit's pattern rules and the technology LEF's cut resistances). Every net's capacitance in them differs from sign-off's files by at most 0.0009 fF at the slow corner and 0.0010 fF at the fast corner (all 126,152 nets of run 108's files, compared by hand). The hand-off constraints read on the flat layout give every port the slack that the committed constraints give, within 1 ps, in both modes and at both corners (0.65 ps at most, run 108).
 
-The timing models hold the block's derates (0.95 early, 1.05 late) in their setup and hold checks but not in their delay arcs, so the chip's derates should apply to the block's delay arcs as to its own cells. A model placed in a chip netlist and timed with the hand-off constraints agrees with the flat layout within 12.1 ps on the compared arcs (pixel, raw-frame, record, rec_ready and ring ports, setup and hold) at both corners. The one port further than 20 ps is slope_ready, whose hold the slow model gives 41 ps lower than the layout has. The models are written from the func mode constraints, and three groups of ports are timed by them only approximately:
+The timing models hold the block's derates (0.95 early, 1.05 late) in their setup and hold checks but not in their delay arcs, so the chip's derates should apply to the block's delay arcs as to its own cells. A model placed in a chip netlist and timed with the hand-off constraints agrees with the flat layout within 7.0 ps on the compared arcs (pixel, raw-frame, record, rec_ready and ring ports, setup and hold) at both corners (run 108). At the other ports, the scan and reset ports aside, the largest difference is 14.4 ps, the setup slack of raw_out_data[44], which the slow model gives lower than the layout has. The models are written from the func mode constraints, and three groups of ports are timed by them only approximately:
 
 =================== ===========================================================================
 Ports               Model
@@ -77,38 +77,40 @@ south  Metal2    scan_in                           16    x 1.9 to 7.6 and 3142.0
                                                          to 3158.3
 ====== ========= ================================= ===== ========================
 
-Every input drives one buffer placed at its pin, so the chip's drivers see small pins. The pin capacitances at the slow corner, from the timing model:
+Every input but the clocks and test_mode drives a single cell (a buffer or delay cell, or an inverter on scan_in[2] and scan_in[5]), and 446 of these 601 cells are placed within 20 um of their pin, so most pins are small for the chip's drivers. test_mode drives three multiplexers. The pin capacitances at the slow corner, from the timing model (run 108):
 
-=============================================== ==============
-Inputs                                          Largest (pF)
-=============================================== ==============
-pix_*, raw_in_*, ring_in_*, rst_*, scan_en      0.0096
-rec_ready                                       0.0114
-test_mode                                       0.0219
-slope_ready (pin over the slope SRAM's halo)    0.0546
-scan_in (scan_in[5]; the other 15 below 0.03)   0.1386
-clk_core, clk_ring                              0.0413, 0.0189
-=============================================== ==============
+============================================================ ==============
+Inputs                                                       Largest (pF)
+============================================================ ==============
+pix_* but pix_sof, raw_in_valid, ring_in_*, rst_*, scan_en   0.0095
+rec_ready                                                    0.0145
+test_mode                                                    0.0291
+pix_sof                                                      0.0312
+raw_in_data (raw_in_data[198]; 241 of the 272 below 0.01)    0.0379
+slope_ready (pin over the slope SRAM's halo)                 0.0609
+scan_in (scan_in[2]; the other 15 below 0.01)                0.2782
+clk_core, clk_ring                                           0.0374, 0.0242
+============================================================ ==============
 
 The sign-off constraints drive every input with sg13g2_buf_4 and load the outputs with 10 fF (raw_out, ring_out, scan_out) or 20 fF (rec, slope).
 
 Clocks
 ------
 
-clk_core (8 ns in func, 20 ns in shift) and clk_ring (40 ns in func, 20 ns in shift) are asynchronous, enter on the south edge and each have their own tree inside the block. The SRAM clock pins are built about 0.5 ns ahead of the registers. The latency is the propagated arrival from the clock pin at the registers, midway between the early and the late arrival, with the 5% derates. The registers' mean is sign-off's figure; the spread and the SRAM pins are from ``make clock-report`` on the same layout with the hand-off parasitics.
+clk_core (8 ns in func, 20 ns in shift) and clk_ring (40 ns in func, 20 ns in shift) are asynchronous, enter on the south edge and each have their own tree inside the block. The SRAM clock pins are built about 0.4 ns ahead of the registers at the slow corner. The latency is the propagated arrival from the clock pin at the registers, midway between the early and the late arrival, with the 5% derates. The registers' mean is sign-off's figure from run 108, and the spread and the SRAM pins are from ``make clock-report`` on run 108's layout with its hand-off parasitics.
 
 ========= ======== ============ ================== ============ =================
 Clock     Corner   Registers,   Reference          Registers,   SRAM clock pins,
                    mean (ns)    register, early    spread (ns)  mean (ns)
                                 and late (ns)
 ========= ======== ============ ================== ============ =================
-clk_core  slow     2.351        2.234, 2.469       0.277        1.964 (late)
-clk_core  fast     1.025        0.974, 1.076       0.119        0.773 (early)
-clk_ring  slow     1.296        1.231, 1.361       0.072        --
-clk_ring  fast     0.563        0.535, 0.591       0.027        --
+clk_core  slow     2.704        2.569, 2.839       0.267        2.292 (late)
+clk_core  fast     1.164        1.106, 1.222       0.119        0.889 (early)
+clk_ring  slow     1.209        1.148, 1.269       0.038        --
+clk_ring  fast     0.515        0.489, 0.540       0.035        --
 ========= ======== ============ ================== ============ =================
 
-On release 1.4's layout the registers' mean arrival is 2.704 ns at the slow corner and 1.164 ns at the fast corner on clk_core, and 1.209 and 0.515 ns on clk_ring (run 108), so the numbers of its hand-off constraints differ from the table below by the change of the reference register's arrival, about 0.35 ns at the slow corner on clk_core, larger on inputs and smaller on outputs. clk_core reaches 18,719 registers and the twelve SRAMs, clk_ring 424 registers (release 1.1). The reference register is the one nearest the mean at every corner (u_output_stage.g_slot[7].mode_value[27] on clk_core and u_ring_node.req_addr[14] on clk_ring).
+clk_core reaches 18,684 registers and the twelve SRAMs, clk_ring 425 registers (run 108). The reference register is the one nearest the mean at each corner, and it differs between the corners: g_mode[2].u_mode_mac.partial_sum[76] (slow) and u_window_table.g_pair[2].row0_even[6] (fast) on clk_core, u_ring_bridge.held_addr[6] (slow) and u_ring_node.out_data[18] (fast) on clk_ring.
 
 The port budgets below count from the registers' mean arrival. A chip whose registers at the block's ports are clocked that much later than the block's clock pins meets the budgets as signed off. Where the chip's tree reaches them earlier or later, the difference comes off or on the budgets, and the hand-off constraints, which give the budgets as numbers from the clock pins, show it directly.
 
@@ -121,19 +123,19 @@ A budget is the time that the block leaves to the outside of a port: an input's 
 Ports                           Dir   Clock  func (ns)  func, slow   func, fast   shift (ns)
                                                         number (ns)  number (ns)
 =============================== ===== ====== ========== ============ ============ ============
-pix_*                           in    core   3.2        5.669        4.276        8.0
-raw_in_*                        in    core   3.6        6.069        4.676        8.0
-raw_out_*                       out   core   3.6        1.131        2.524        8.0
-rec_ready, slope_ready          in    core   4.4        6.869        5.476        8.0
-rec_valid, rec_data, slope_*    out   core   4.4        1.931        3.324        8.0
-ring_in_*                       in    ring   16.0       17.361       16.591       8.0
-ring_out_*                      out   ring   16.0       14.639       15.409       8.0
-scan_en, test_mode              in    core   2.0        4.469        3.076        case
+pix_*                           in    core   3.2        6.039        4.422        8.0
+raw_in_*                        in    core   3.6        6.439        4.822        8.0
+raw_out_*                       out   core   3.6        0.761        2.378        8.0
+rec_ready, slope_ready          in    core   4.4        7.239        5.622        8.0
+rec_valid, rec_data, slope_*    out   core   4.4        1.561        3.178        8.0
+ring_in_*                       in    ring   16.0       17.269       16.540       8.0
+ring_out_*                      out   ring   16.0       14.731       15.460       8.0
+scan_en, test_mode              in    core   2.0        4.839        3.222        case
 scan_in, scan_out               both  both   8.0 bound  --           --           8.0
 rst_core_n, rst_ring_n          in    async  8.0 bound  --           --           10.0 bound
 =============================== ===== ====== ========== ============ ============ ============
 
-The numbers are the hand-off constraints' -max values at each corner: an input's budget plus the reference register's late arrival, an output's budget less it. The -min values are the reference register's early arrival (inputs) and its negative (outputs). In shift mode chain 15's ends and the ring ports are on clk_ring and the rest on clk_core. The bounds are set_max_delay with the clock latency ignored, on paths that have no budget: the chains carry nothing in func mode, and the resets are asynchronous.
+The numbers are the hand-off constraints' -max values at each corner (run 108): an input's budget plus the reference register's late arrival, an output's budget less it. The -min values are the reference register's early arrival (inputs) and its negative (outputs). In shift mode chain 15's ends and the ring ports are on clk_ring and the rest on clk_core. The bounds are set_max_delay with the clock latency ignored, on paths that have no budget: the chains carry nothing in func mode, and the resets are asynchronous.
 
 Resets
 ------
@@ -145,22 +147,22 @@ In test (test_mode high) the synchronizers are bypassed and the reset pins drive
 Scan
 ----
 
-=========== ========= ====== ================================================================
-Chains      Clock     Flops  Ends
-=========== ========= ====== ================================================================
-0 to 13     clk_core  1,248  scan_in[i] to scan_out[i]
-14          clk_core  1,247  scan_in[14] to scan_out[14]
-15          clk_ring  424    scan_in[15] to scan_out[15]
-=========== ========= ====== ================================================================
+============================ ========= ====== ============================
+Chains                       Clock     Flops  Ends
+============================ ========= ====== ============================
+0, 1, 3, 4, 6, 7, 9, 10, 12  clk_core  1,246  scan_in[i] to scan_out[i]
+2, 5, 8, 11, 13, 14          clk_core  1,245  scan_in[i] to scan_out[i]
+15                           clk_ring  425    scan_in[15] to scan_out[15]
+============================ ========= ====== ============================
 
-Every flop outside the SRAMs is in a chain, 19,143 in all, and the SRAMs are outside them. Shift mode has test_mode and scan_en high and both clocks at 20 ns, and is timed and signed off with those clocks. scan_en high also opens every clock gate. In func mode both must be held low. The order of the flops in each chain is written by the scan stitch to build/flow/reports/scan_chains.txt. A mode with test_mode high and scan_en low (capture) is not among the signed-off modes.
+Every flop outside the SRAMs is in a chain, 19,109 in all (run 108), and the SRAMs are outside them. Shift mode has test_mode and scan_en high and both clocks at 20 ns, and is timed and signed off with those clocks. scan_en high also opens every clock gate. In func mode both must be held low. The order of the flops in each chain is written by the scan stitch to build/flow/reports/scan_chains.txt. A mode with test_mode high and scan_en low (capture) is not among the signed-off modes.
 
 Power
 -----
 
 VDD and VSS are pins on TopMetal1 straps that run north to south over the whole core, 4 um wide at a 60 um pitch for each net (56 VDD and 53 VSS pin shapes). The chip's TopMetal2 grid joins them with TopVia2 only. The block has no shape on TopMetal2 or TopVia2. Where the chip's TopMetal2 lines are wider than 5 um, those that run side by side for more than 50 um must keep 5 um apart (the kit's rule TM2.bR), over the block as anywhere.
 
-Inside the block the SRAMs' VDD!, VDDARRAY! and VSS! pins are joined by Metal5 straps. The static IR drop of 0.080% on VDD and 0.098% on VSS (limit 3%) is for the block's own grid with ideal supplies at every TopMetal1 pin shape and the power of the workload. The chip's own drop comes on top of it, and its share of the limit is the chip's to set.
+Inside the block the SRAMs' VDD!, VDDARRAY! and VSS! pins are joined by Metal5 straps. The static IR drop of 0.090% on VDD and 0.118% on VSS (limit 3%, run 108) is for the block's own grid with ideal supplies at every TopMetal1 pin shape and the power of the workload. The chip's own drop comes on top of it, and its share of the limit is the chip's to set.
 
 Estimates
 ---------
@@ -172,16 +174,16 @@ SRAM timing and power       the SRAM's own Liberty views at each corner, not cha
 Power on the workload       activity from the bench's workload run without cell delays, so
                             glitch power is left out, and the SRAM's own power tables
 Static IR drop              static, ideal supplies at the TopMetal1 pins
-Timing models               within 12.1 ps of the flat layout on the compared arcs, see Views
+Timing models               within 7.0 ps of the flat layout on the compared arcs, see Views
 Crosstalk                   not in the timing; the router's estimate only
 =========================== ==================================================================
 
 Three-mode derivative
 ---------------------
 
-``jerome_wfs_m3`` (release 1.2) has the block's ports, edges, layers, port budgets, resets, modes and scan ports, and the interface manual's derivative section gives what the host sees. Its hand-off views are written from its own layout to build/m3/flow/views (``make DESIGN=jerome_wfs_m3 views``), with the same files and checks as the block's. The figures below are from run 55 and the views of its layout.
+``jerome_wfs_m3`` (release 1.4.1) has the block's ports, edges, layers, port budgets, resets, modes and scan ports, and the interface manual's derivative section gives what the host sees. Its hand-off views are written from its own layout to build/m3/flow/views (``make DESIGN=jerome_wfs_m3 views``), with the same files and checks as the block's. The figures below are from release 1.4.1's layout (run 117), the views and clock report written from it (run 121) and sign-off's record run on it (run 128). The static IR drop is older and names its own run.
 
-The die is 2435.04 x 1666.98 um (4.059 mm2) and the core 2414.88 x 1644.30 um (3.971 mm2), long side west to east. The pins are the block's 0.2 x 0.72 um rectangles at the die edge, on Metal3 at the west and east edges and on Metal2 at the north and south edges. The ranges are positions along the edge in the final DEF, from the die's south-west corner:
+The die is 2435.04 x 1666.98 um (4.059 mm2) and the core 2414.88 x 1644.30 um (3.971 mm2), long side west to east (run 117). The pins are the block's 0.2 x 0.72 um rectangles at the die edge, on Metal3 at the west and east edges and on Metal2 at the north and south edges. They are placed from the table of release 1.2 (derivative/jerome_wfs_m3_pins.txt), and run 117's final DEF matches it in every signal pin's name, layer and rectangle. The ranges are positions along the edge in that DEF, from the die's south-west corner:
 
 ====== ================================= ===== ========================
 Edge   Ports                             Pins  Range (um)
@@ -202,64 +204,68 @@ south  scan_out, scan_en                 17    x 1298.9 to 1365.1
 south  scan_in                           16    x 1.9 to 2432.6
 ====== ================================= ===== ========================
 
-The raw-frame pins are spread along their edges because each of the 273 entry and exit registers stands beside its pin, one to a row, in a strip at the edge. Every data input drives one buffer at its pin. The largest pin capacitances at the slow corner, from the timing model:
+The raw-frame pins are spread along their edges because each of the 273 entry and exit registers stands beside its pin, one to a row, in a strip at the edge. Every input but the clocks, scan_en, slope_ready and test_mode drives a single buffer or delay cell placed within 40 um of its pin (run 117). The largest pin capacitances at the slow corner, from the timing model (run 121):
 
-=============================================== ==============
-Inputs                                          Largest (pF)
-=============================================== ==============
-pix_*, raw_in_*, ring_in_*, rst_*, scan_in      0.0071
-rec_ready                                       0.0119
-slope_ready                                     0.0275
-scan_en                                         0.0541
-test_mode (no buffer, held by case analysis)    0.2038
-clk_core, clk_ring                              0.0490, 0.0782
-=============================================== ==============
+====================================================== ==============
+Inputs                                                 Largest (pF)
+====================================================== ==============
+pix_*, raw_in_*, ring_in_*, rec_ready, rst_*, scan_in  0.0085
+slope_ready                                            0.0366
+scan_en                                                0.0626
+test_mode (no buffer, held by case analysis)           0.0714
+clk_core, clk_ring                                     0.0308, 0.0524
+====================================================== ==============
 
-The clock latencies follow the block's definitions (Clocks): sign-off's registers' mean, and the spread and SRAM pins from ``make DESIGN=jerome_wfs_m3 clock-report`` with the hand-off parasitics. clk_core reaches 13,937 registers and the seven SRAMs, clk_ring 424 registers.
+The clock latencies follow the block's definitions (Clocks). Run 128 did not include sign-off's clocks check, so the registers' mean is the mean arrival at the register clock pins in its func timing at each corner (the sink rows of timing/func/<corner>/sta.tsv in its sign-off folder). The same mean over run 108's files gives the block's figures under Clocks exactly. The spread and the SRAM pins are from ``make DESIGN=jerome_wfs_m3 clock-report`` (run 121), which read the layout's own extraction (build/m3/flow/final.spef) at both corners. clk_core reaches 13,914 registers and the seven SRAMs, clk_ring 425 registers (run 121).
 
 ========= ======== ============ ============ =================
 Clock     Corner   Registers,   Registers,   SRAM clock pins,
                    mean (ns)    spread (ns)  mean (ns)
+                   run 128      run 121      run 121
 ========= ======== ============ ============ =================
-clk_core  slow     2.551        0.211        2.106 (late)
-clk_core  fast     1.090        0.092        0.817 (early)
-clk_ring  slow     1.026        0.035        --
-clk_ring  fast     0.437        0.022        --
+clk_core  slow     2.661        0.253        2.136 (late)
+clk_core  fast     1.144        0.089        0.838 (early)
+clk_ring  slow     1.199        0.031        --
+clk_ring  fast     0.521        0.013        --
 ========= ======== ============ ============ =================
 
-The 16 scan chains hold 424 to 930 flops each (chain 15 on clk_ring). Power on the workload at 125 MHz is 53.4 mW, of which the clock takes 12.5 mW. The static IR drop is 0.070% on VDD and 0.040% on VSS, with ideal supplies at the 43 TopMetal1 pin shapes of each net, as for the block.
+The 16 scan chains hold 425 to 928 flops each, 14,339 in all, with chain 15 on clk_ring (run 117). Power on the workload at 125 MHz is 54.5 mW, of which the clock takes 13.5 mW (run 128). The static IR drop is 0.070% on VDD and 0.040% on VSS (release 1.2, run 55), with ideal supplies at the 43 TopMetal1 pin shapes of each net, as for the block. It has not been computed on release 1.4.1's layout, which has the same 43 pin shapes of each net.
 
 143 MHz speed grade
 -------------------
 
-``jerome_wfs_143`` (release 1.3, signed off in release 1.3.1) is the block's module ``jerome_wfs`` with clk_core at 7.0 ns (142.9 MHz). It is built from the RTL of release 1.1 with the speed grade's patch (specification, Speed grade at 143 MHz). Its ports, outline (die 3160.32 x 1992.06 um) and abstract are those of release 1.1. So are its pins in name, layer and rectangle, which are placed from a table written from the 1.1 final DEF. The speed grade therefore takes the same slot in the chip, and the chip netlist that instantiates release 1.1 takes it unchanged. The pin table under Outline and pins applies as it stands. ``make speed-views`` writes the hand-off views from the speed grade's own layout to build/jerome_wfs_143/flow/views, with the same files and checks as for the block.
+``jerome_wfs_143`` (release 1.4.1) is the block's module ``jerome_wfs`` with clk_core at 7.0 ns (142.9 MHz). It is built from the block's sources, the RTL of release 1.0 with release 1.1's and release 1.4's patches, and then the speed grade's own patch (specification, Speed grade at 143 MHz). Its ports, outline (die 3160.32 x 1992.06 um) and abstract are those of the block. So are its pins in name, layer and rectangle, which are placed from the table written from the 1.1 final DEF (flow/jerome_wfs_pins.txt), as the block's are. Run 118's final DEF matches that table in every signal pin. The speed grade therefore takes the same slot in the chip, and the chip netlist that instantiates the block takes it unchanged. The pin table under Outline and pins applies as it stands. ``make speed-views`` writes the hand-off views from the speed grade's own layout to build/jerome_wfs_143/flow/views, with the same files and checks as for the block.
 
-Every port outcome is that of release 1.1. The items that concern the chip compare as follows:
+Every port outcome is that of the block. The items that concern the chip compare as follows, the speed grade's figures from release 1.4.1's layout (run 118), its clock report (run 129) and sign-off's record run on it (run 130):
 
-=================================== ============================== ==================================
-Item                                Release 1.1                    Speed grade
-=================================== ============================== ==================================
-clk_core, func mode                 8.0 ns (125 MHz)               7.0 ns (142.9 MHz)
-clk_ring, func mode                 40 ns                          40 ns
-both clocks, shift mode             20 ns                          20 ns
-port budgets (ns)                   pixel 3.2, raw-frame 3.6,      the same
+=================================== ================================ ==================================
+Item                                Block, release 1.4               Speed grade
+=================================== ================================ ==================================
+clk_core, func mode                 8.0 ns (125 MHz)                 7.0 ns (142.9 MHz)
+clk_ring, func mode                 40 ns                            40 ns
+both clocks, shift mode             20 ns                            20 ns
+port budgets (ns)                   pixel 3.2, raw-frame 3.6,        the same
                                     record and slope 4.4, ring 16
-bounds on scan_in, scan_out and     8.0 ns                         7.0 ns
+bounds on scan_in, scan_out and     8.0 ns                           7.0 ns
 rst_* in func mode
-SRAM clock pins ahead of the        about 0.5 ns                   built 0.85 ns ahead
-registers
-record latency, full 32 x 32 grid   557 cycles                     566 cycles (bench workload at
-                                                                   7.0 ns), at most 640
-host access to a bank word          release 1.1's cycles           two core cycles more
-power on the workload               60.3 mW at 125 MHz (run 48)    69.5 mW at 142.9 MHz (clock
-                                                                   17.3 mW, run 75)
-clock latency, slow corner          see Clocks                     2.69 ns mean at the registers,
-                                                                   skew 0.259 ns (run 75)
-static IR drop, VDD and VSS         0.080% and 0.098% (run 48)     0.048% and 0.093% (run 75)
-=================================== ============================== ==================================
+SRAM clock pins ahead of the        about 0.4 ns at the slow         built 0.85 ns ahead, 0.86 ns at
+registers                           corner (run 108)                 the slow corner (runs 129, 130)
+record latency, full 32 x 32 grid   557 cycles                       566 cycles (bench workload at
+                                                                     7.0 ns), at most 640
+host access to a bank word          the block's cycles               two core cycles more
+power on the workload               61.1 mW at 125 MHz (clock        69.7 mW at 142.9 MHz (clock
+                                    16.4 mW, run 108)                17.8 mW, run 130)
+clock latency, slow corner          2.704 ns mean at the             2.690 ns mean at the registers
+                                    registers, spread 0.267 ns       (run 130), spread 0.420 ns
+                                    (run 108)                        (run 129)
+static IR drop, VDD and VSS         0.090% and 0.118% (run 108)      0.048% and 0.093% (release 1.3,
+                                                                     run 75)
+=================================== ================================ ==================================
 
-Timing. The timing models and hand-off constraints of the speed grade are written from its own func constraints (constraints/jerome_wfs_143_func.sdc) at 7.0 ns, with the block's uncertainty and derates. The views of release 1.1 therefore must not be used for it. As for the block, the budgets count from the mean clock arrival at the registers (Clocks, Port budgets). Each number in the hand-off constraints is a budget plus or minus the arrival at the reference register. These numbers, the clock latencies and spread, and the pin capacitances come from the speed grade's own layout and views. The figures given above for release 1.1 do not carry over. The chip's neighbours at the block's ports keep the budgets in ns that they had, which now fall within a 7.0 ns period.
+The speed grade's mean arrival is taken from run 130's func timing as for the derivative (Three-mode derivative), because that run did not include the clocks check. Its spread and SRAM pins are from ``make speed-clock-report``, which read the layout's own extraction (build/jerome_wfs_143/flow/final.spef) at both corners. clk_core reaches 19,478 registers and the twelve SRAMs, clk_ring 425 registers (run 129).
 
-Latency and host. As in release 1.1, the raw-frame latency is exactly two cycles and the frame interval is 262,144 cycles. A record comes nine core cycles later than in release 1.1, one cycle in the record load and eight in the divider. The record latency for a full grid is therefore 566 cycles, against 557. FRAMES and REC_DROPS count a record or a drop one cycle later. A host access to a window-table, slope or matrix word takes two more core cycles inside the block, one each way through the host stage. Register and counter accesses are unchanged. A ring access spans many core cycles and a response has no fixed latency, so the ring protocol and its outcomes are those of release 1.1. The minimum reset length stays 120 ns with the func clocks. The host's wait of 40 core cycles after rst_core_n rises is 280 ns at 7.0 ns.
+Timing. The timing models and hand-off constraints of the speed grade are written from its own func constraints (constraints/jerome_wfs_143_func.sdc) at 7.0 ns, with the block's uncertainty and derates. The block's views therefore must not be used for it. As for the block, the budgets count from the mean clock arrival at the registers (Clocks, Port budgets). Each number in the hand-off constraints is a budget plus or minus the arrival at the reference register. These numbers, the clock latencies and spread, and the pin capacitances come from the speed grade's own layout and views. The block's figures given above do not carry over. The chip's neighbours at the block's ports keep the budgets in ns that they had, which now fall within a 7.0 ns period.
 
-Test, power and supply. The 16 scan chains, their ends and the shift mode are those of the block. The chain lengths come from the speed grade's scan stitch (build/jerome_wfs_143/flow/reports/scan_chains.txt). Power on the workload at 142.9 MHz is taken from sign-off's power check on the speed grade's layout, with every bench run at 7.0 ns. It is 69.5 mW at the typical corner, of which the clock takes 17.3 mW (runs 75 and 88), against 60.3 mW at 125 MHz in release 1.1. The supplies are on TopMetal1 as in the block, and TopMetal2 is left to the chip (a goal of the speed grade's sign-off). The static IR drop is held to the same 3% per rail.
+Latency and host. As in the block, the raw-frame latency is exactly two cycles and the frame interval is 262,144 cycles. A record comes nine core cycles later than in the block, one cycle in the record load and eight in the divider. The record latency for a full grid is therefore 566 cycles, against 557. FRAMES and REC_DROPS count a record or a drop one cycle later. A host access to a window-table, slope or matrix word takes two more core cycles inside the block, one each way through the host stage. Register and counter accesses are unchanged. A ring access spans many core cycles and a response has no fixed latency, so the ring protocol and its outcomes are those of the block. The minimum reset length stays 120 ns with the func clocks. The host's wait of 40 core cycles after rst_core_n rises is 280 ns at 7.0 ns.
+
+Test, power and supply. The 16 scan chains, their ends and the shift mode are those of the block. The chain lengths come from the speed grade's scan stitch (build/jerome_wfs_143/flow/reports/scan_chains.txt). Power on the workload at 142.9 MHz is taken from sign-off's power check on the speed grade's layout, with every bench run at 7.0 ns. It is 69.7 mW at the typical corner, of which the clock takes 17.8 mW (run 130), against the block's 61.1 mW at 125 MHz (run 108). The supplies are on TopMetal1 as in the block, and TopMetal2 is left to the chip (a goal of the speed grade's sign-off). The static IR drop is held to the same 3% per rail.
