@@ -224,7 +224,7 @@ The outline was fixed from the frozen netlist at 62% starting utilization (run 9
 Own scripts
 -----------
 
-``make signoff`` runs the sign-off command and then the project's own scripts, on the ECO's layout and the patched RTL since release 1.1, on the derivative's layout and RTL since release 1.2 (``make m3-verify``, ``make m3-bench-row0`` and its views), and on the speed grade's since release 1.3 (``make speed-verify`` and its views). Each of them has failed once on a damaged input in its own test, and all passed on the 1.0 layout in runs 39 and 40, on the ECO's in runs 48 and 57, on the derivative's in run 57 and on the speed grade's in run 76:
+``make signoff`` first compares the rebuilt final DEFs with flow/released_defs.sha256 (``make released-defs``), then runs the sign-off command on the block, the derivative and the speed grade one after another, and last the project's own scripts on each layout side by side: each configuration's checks and their tests on damaged inputs (``make block-verify``, ``make m3-verify``, ``make speed-verify``), the row-0 set check of the block and the derivative, and the hand-off views of all three with their check. Each script has failed once on a damaged input in its own test:
 
 =============================== ======================================================= ==========================
 Script                          Holds                                                   Test on a damaged input
@@ -237,28 +237,31 @@ scripts/check_floorplan.py      utilization, keep-outs, pin sides, macro orienta
 scripts/check_route.py          no router DRC marker, no unrouted net, no negative      each one planted in a
                                 slack in the flow's final timing unless pending         copy of the reports
 scripts/check_top_metal.py      no TopMetal2 shape in the GDS                           a TopMetal2 line
-``make equiv``                  the routed netlist proved equal to the RTL              an AND2 turned into OR2
+scripts/sram_inputs.py          every register in front of an SRAM's address, A_MEN     one such register's reset
+                                and A_WEN is reset only through a register that         moved onto the
+                                changes on clock edges, in the synthesized and final    synchronizer's output
+                                netlists
+``make equiv``                  the routed netlist proved equal to the RTL              one gate before a one-bit
+                                                                                        output's register swapped
 ``make scan-shift``             every bit through all 16 chains, exactly a chain        a chain's scan input tied
                                 length later                                            low
 ``make reset-x``                the five valid outputs known after reset from unknown   rec_valid without reset
-scripts/check_views.py          the hand-off views against the layout, as above         a budget 5 ps off, a moved
-                                                                                        pin and six others
-``make eco-cones-test``         the cone comparison of the ECO finds nothing to change  the two 1.0 netlists, which
-                                where nothing changed                                   must give no changed cone
-``make released-defs``          the rebuilt 1.0 and 1.1 final DEFs equal those of runs  a DEF with one coordinate
-                                47 and 48, and 1.2's that of run 65                     changed
-scripts/pins_from_def.py        the speed grade's signal pins equal release 1.1's in    a pin moved in a copy of
-                                name, layer and rectangle, and the pin table equals     the table
-                                the rebuilt 1.1 layout's pins (``make check-pins``)
+scripts/check_views.py          the hand-off views against the layout, as above         a budget 5 ps off, a
+                                                                                        clock-to-output 50 ps
+                                                                                        off and six others
+``make released-defs``          the rebuilt final DEFs of the three configurations      a DEF with one coordinate
+                                equal the hashes of the releases that ship              changed
+scripts/pins_from_def.py        each configuration's signal pins equal its pin table    a pin moved in a copy of
+                                in name, layer and rectangle (``make check-pins``)      the table
 =============================== ======================================================= ==========================
 
-On the derivative and the speed grade the floorplan check also holds every matrix bank to its tile's column and row (tested with a bank moved off its tile). The speed grade's equivalence test turns a NAND2 before rec_valid into a NOR2, since no AND2 of its netlist lies near a one-bit output's register and the checker found no trace behind a data word within its time (run 76). scripts/cells_by_unit.py, scripts/region_density.py, scripts/register_pin_distance.py and scripts/endpoint_classes.py are measurements for the records, with no bound to judge; the last stops on an unparsed line.
+On the derivative and the speed grade the floorplan check also holds every matrix bank to its tile's column and row (tested with a bank moved off its tile). The equivalence test's gate is named for each configuration, because behind a data word, slope_valid or rec_valid the checker can end with no trace to the difference (exit 2) within its time: the block turns the NAND2 before slope_valid into a NOR2, the speed grade the NAND2 before rec_valid, and the derivative the AND2 before ring_out_valid into an OR2 (EQUIV_SWAP_PORT), whose few ring registers let the checker find the difference in about a minute (run 124). scripts/cells_by_unit.py, scripts/region_density.py, scripts/register_pin_distance.py and scripts/endpoint_classes.py are measurements for the records, with no bound to judge; the last stops on an unparsed line. The 1.1 ECO's cone comparison (scripts/eco_cones.py) runs at commit b69bcf0 with the 1.0 layout.
 
-The latency and frame-interval targets are measured by the bench and judged by the sign-off command's goals, so no own script repeats them. The SDC sets no slew limit on clock paths, so there is no own clock-pin slew check; the sign-off command's electrical and clocks checks pass with a worst clock slew of 64.7 ps. The block is flat, so there is no timing across a hierarchy to check.
+The latency and frame-interval targets are measured by the bench and judged by the sign-off command's goals, so no own script repeats them. The SDC sets no slew limit on clock paths, so there is no own clock-pin slew check; the sign-off command's electrical and clocks checks cover clock slew. The block is flat, so there is no timing across a hierarchy to check.
 
 Continuous integration
 ----------------------
 
-``make ci`` is what continuous integration runs (``.ci/run`` installs the packages first). It runs the model's self-test, then the sign-off command's lock, design and bench checks of 1.0 and its lock, design, bench, coverage and mutant checks of the ECO beside the 1.0 flow at full size through detailed routing. Then come the early sign-off on the placed layout, the project's floorplan, fanout, routing and cone comparison checks of the 1.0 layout with their tests, the ECO and its GDS, and the patched bench's row-0 set check with its test. Last, the sign-off layout and timing checks of the ECO's layout (placement, macros, grid, slack) run beside its own checks: routing, TopMetal2, fanout, the equivalence proof against the patched RTL and the two gate-level runs, each with its test on damaged input. The constraint checks are left to the early run, since the ECO changes no constraint, port or register, and the hand-off views to ``make signoff``. Since release 1.2 the derivative's lock, design, bench, coverage and mutant checks, its flow at full size through detailed routing with the routing check, its early run, its floorplan check and its equivalence proof run beside them (``make ci-m3``). Since release 1.3 the speed grade's do too, with its pin comparison (``make ci-speed``). Its bench, coverage and mutant items ended open in release 1.3 and pass since release 1.3.1.
+``make ci`` is what continuous integration runs (``.ci/run`` installs the packages first). It runs the model's self-test, then the sign-off command's lock, design, bench, coverage and mutant checks of the block beside the three layouts at full size through detailed routing. Then come the block's early sign-off, floorplan, fanout, pin, SRAM input and routing checks with their tests, the block's row-0 set check, and the derivative's and the speed grade's function checks, routing, early run, floorplan, pin and SRAM input checks and equivalence proofs (``make ci-m3``, ``make ci-speed``), side by side. Last, the block's GDS is written, and the sign-off layout and timing checks of the block (placement, macros, grid, slack) run beside its own checks and their tests (``make block-verify``). The derivative's and the speed grade's tests on damaged inputs, the sign-off command's other checks and the hand-off views are left to ``make signoff``.
 
 A CI run from a clean checkout took 12 and 13 minutes beside a sign-off or a DRC run (runs 46 and 49), and 18 minutes with the derivative beside the release run of 1.2 and a DRC run (run 58) and 14 minutes alone (run 59). With the speed grade it took 18 minutes beside a sign-off run (run 72), and 15 minutes beside a DRC run in release 1.3.1 (run 94).

@@ -164,4 +164,27 @@ Run  Commit            What                                            Stage rea
 115  c2cc8cc           derivative's check tests alone                  FAIL: equivalence test            n/a                          n/a            n/a        n/a       n/a         r17_release_1_4.rst
                                                                        inconclusive again
 116  c2cc8cc           speed grade's check tests alone                 all pass                          n/a                          n/a            n/a        n/a       n/a         r17_release_1_4.rst
+117  3bda64b           derivative laid out with the copy of px         GDS                               +0.814 flow                  0              +0.077     none      0           r18_release_1_4_1.rst
+118  3bda64b           speed grade laid out with the copy of px        GDS                               +0.139 flow                  0              +0.077     none      0           r18_release_1_4_1.rst
+119  3bda64b           derivative's function checks                    5 items pass, mutants 29/30,      n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+                                                                       18/20
+120  3bda64b           speed grade's function checks                   5 items pass, mutants 27/30,      n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+                                                                       19/20
+121  3bda64b           derivative's views, their check and test        views agree, test fails each      n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+                                                                       damage
+122  3bda64b           speed grade's seed-1 mutant draw                27 of 30, 17 of 20                n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+123  3bda64b           speed grade's seed-2 mutant draw                FAIL: 25 of 30, as before         n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+124  38346b9           derivative's equivalence test, two gates        OR2 at rec_valid undecided, AND2  n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+                                                                       at ring_out_valid found
+125  3bda64b           derivative's structure, crossings, rtl          3 items pass                      n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+126  1aaf877           derivative's own checks and tests               all pass                          n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+127  1aaf877           speed grade's own checks and tests              all pass                          n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+128  3bda64b           derivative's figures recorded                   17 figures                        +0.774 sign-off              0              +0.071     none      n/a         r18_release_1_4_1.rst
+129  3bda64b           speed grade's views, their check and test       views agree, test fails each      n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+                                                                       damage
+130  3bda64b           speed grade's figures recorded                  17 figures                        +0.024 sign-off              0              +0.084     none      n/a         r18_release_1_4_1.rst
+131  4d9ee78           make signoff --release, clean clone of 4d9ee78  block and m3 PASS, speed FAIL:    +0.551, +0.774, +0.024 sign- 0              +0.067     none      0           r18_release_1_4_1.rst
+                                                                       clocks, electrical                off
+132  4d9ee78           CI script on a clean clone of 4d9ee78           CI, pass in 25 minutes            n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+133  4d9ee78           ECO trial: speed grade's max_cap30907 to buf_2  ECO, routed, not signed off       +0.139 flow                  0              +0.077     none      0           r18_release_1_4_1.rst
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================
