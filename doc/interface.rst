@@ -172,7 +172,7 @@ An access to matrix bank 3 to 7 changes nothing, and a write there never reaches
 143 MHz speed grade
 -------------------
 
-The speed grade ``jerome_wfs_143`` (release 1.3) is ``jerome_wfs`` with clk_core at 142.9 MHz (7.0 ns). Its ports, ring packets, record and slope words, address map and ID word (0x4A570108) are those of release 1.1, and so is every outcome in this manual. Some steps inside the block take more core cycles (specification, Speed grade at 143 MHz):
+The speed grade ``jerome_wfs_143`` (release 1.3) is ``jerome_wfs`` with clk_core at 142.9 MHz (7.0 ns). Its ports, ring packets, record and slope words, address map and ID word (0x4A570108) are those of the block, and so is every outcome in this manual. Some steps inside the block take more core cycles (specification, Speed grade at 143 MHz):
 
 - The record comes nine cycles later.
 - FRAMES and REC_DROPS count one cycle later. This stays within the free order of a counter read against its event.

@@ -348,7 +348,7 @@ Speed grade at 143 MHz
 
 The speed grade ``jerome_wfs_143`` (release 1.3) is the block's module ``jerome_wfs`` with clk_core at 7.0 ns (142.9 MHz). Because it keeps the module name and the ports, a chip netlist that instantiates release 1.1 and the release 1.1 bench take it unchanged. It is built from the block's sources (rtl/ with eco/eco1.patch and eco/eco2.patch) and the patch speedgrade/jerome_wfs_143.patch, which changes no bench file. The build directory is build/jerome_wfs_143, and any target is run with ``make speed-TARGET`` (for example ``make speed-gds``) or ``make DESIGN=jerome_wfs_143 TARGET``. MODES is 8, and the twelve SRAMs are those of the block. The planned size is 104,000 synthesized cells.
 
-Every port keeps the behaviour that this specification and the interface manual give for release 1.1. This covers the frame format, grid, arithmetic, record and slope words, stream rules, frame errors, raw-frame path, ring protocol, address map, ID word, resets and test. What changes is the number of core cycles that some internal steps take:
+Every port keeps the behaviour that this specification and the interface manual give for the block. This covers the frame format, grid, arithmetic, record and slope words, stream rules, frame errors, raw-frame path, ring protocol, address map, ID word, resets and test. What changes is the number of core cycles that some internal steps take:
 
 - A record is loaded one cycle later. The record latency is therefore one cycle longer, and FRAMES and REC_DROPS count one cycle later.
 - The divider takes eight more cycles. Each slope word is written eight cycles later relative to its window's close, and reconstruction starts eight cycles later. In all, the record comes nine cycles later (below).
