@@ -147,8 +147,32 @@ $(FLOW)/signoff_rc/%.spef: $(FLOW)/9_route.def flow/extract.tcl
 
 $(STAMPS)/final.sha: flow/finish.tcl $(SETTINGS) $(FLOW)/9_route.odb $(SIGNOFF_RC) FORCE
 	$(stamp)
+ifeq ($(DESIGN),jerome_wfs_143)
+# the speed grade's finish writes to $(FLOW)/finish, and an ECO round on the parasitics of that
+# finished layout as sign-off extracts them (flow/signoff_rc_eco.tcl) writes the final layout
+FINISH := $(FLOW)/finish
+
+$(FINISH)/final.def: $(STAMPS)/final.sha
+	@mkdir -p $(FINISH)/reports
+	ln -sfn ../9_route.odb $(FINISH)/9_route.odb
+	ln -sfn ../signoff_rc $(FINISH)/signoff_rc
+	$(call layout_stage_in,$(FINISH),flow/finish.tcl,$(LOGS)/10_final.log)
+
+$(FINISH)/final_rc/%.spef: $(FINISH)/final.def flow/extract.tcl
+	@mkdir -p $(@D)
+	FLOW_DIR=$(FINISH) VIEW_CORNER=$* VIEW_DIR=$(@D) EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
+	    openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $(LOGS)/10_extract_$*.log 2>&1
+
+$(STAMPS)/signoff_rc_eco.sha: flow/signoff_rc_eco.tcl $(SETTINGS) $(FINISH)/final.def $(FINISH)/final_rc/slow.spef \
+	    $(FINISH)/final_rc/fast.spef FORCE
+	$(stamp)
+$(FLOW)/final.def: $(STAMPS)/signoff_rc_eco.sha
+	@mkdir -p $(FLOW)/reports
+	$(call layout_stage,flow/signoff_rc_eco.tcl,$(LOGS)/10_eco.log)
+else
 $(FLOW)/final.def: $(STAMPS)/final.sha
 	$(call layout_stage,flow/finish.tcl,$(LOGS)/10_final.log)
+endif
 
 # a round of edits on the finished layout: ECO_SCRIPT names the edits, else timing is repaired;
 # the result is eco.def beside final.def, to be taken over by hand once it has been checked
