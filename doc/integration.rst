@@ -181,7 +181,7 @@ Crosstalk                   not in the timing; the router's estimate only
 Three-mode derivative
 ---------------------
 
-``jerome_wfs_m3`` (release 1.4.1) has the block's ports, edges, layers, port budgets, resets, modes and scan ports, and the interface manual's derivative section gives what the host sees. Its hand-off views are written from its own layout to build/m3/flow/views (``make DESIGN=jerome_wfs_m3 views``), with the same files and checks as the block's. The figures below are from release 1.4.1's layout (run 117), the views and clock report written from it (run 121) and sign-off's record run on it (run 128). The static IR drop is older and names its own run.
+``jerome_wfs_m3`` (release 1.4.1) has the block's ports, edges, layers, port budgets, resets, modes and scan ports, and the interface manual's derivative section gives what the host sees. Its hand-off views are written from its own layout to build/m3/flow/views (``make DESIGN=jerome_wfs_m3 views``), with the same files and checks as the block's. The figures below are from release 1.4.1's layout (run 117), the views and clock report written from it (run 121) and sign-off's record run on it (run 128). The static IR drop is from the release run on it (run 131).
 
 The die is 2435.04 x 1666.98 um (4.059 mm2) and the core 2414.88 x 1644.30 um (3.971 mm2), long side west to east (run 117). The pins are the block's 0.2 x 0.72 um rectangles at the die edge, on Metal3 at the west and east edges and on Metal2 at the north and south edges. They are placed from the table of release 1.2 (derivative/jerome_wfs_m3_pins.txt), and run 117's final DEF matches it in every signal pin's name, layer and rectangle. The ranges are positions along the edge in that DEF, from the die's south-west corner:
 
@@ -229,7 +229,7 @@ clk_ring  slow     1.199        0.031        --
 clk_ring  fast     0.521        0.013        --
 ========= ======== ============ ============ =================
 
-The 16 scan chains hold 425 to 928 flops each, 14,339 in all, with chain 15 on clk_ring (run 117). Power on the workload at 125 MHz is 54.5 mW, of which the clock takes 13.5 mW (run 128). The static IR drop is 0.070% on VDD and 0.040% on VSS (release 1.2, run 55), with ideal supplies at the 43 TopMetal1 pin shapes of each net, as for the block. It has not been computed on release 1.4.1's layout, which has the same 43 pin shapes of each net.
+The 16 scan chains hold 425 to 928 flops each, 14,339 in all, with chain 15 on clk_ring (run 117). Power on the workload at 125 MHz is 54.5 mW, of which the clock takes 13.5 mW (run 128). The static IR drop is 0.063% on VDD and 0.065% on VSS (run 131), with ideal supplies at the 43 TopMetal1 pin shapes of each net, as for the block.
 
 143 MHz speed grade
 -------------------
