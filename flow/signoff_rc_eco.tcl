@@ -32,8 +32,11 @@ proc clock_root {net} {
     }
 }
 
-# the tree's leaves: nets driven by a tree buffer that drive no tree buffer, with their root,
-# driver place and number of sinks
+# the tree's register leaves: nets driven by a tree buffer whose sinks are all registers, with
+# their root, driver place, number of sinks and driver. A leaf that also clocks an SRAM or a clock
+# gate is left out: the SRAM branch is built 0.85 ns ahead of the registers, and a register moved
+# there in a trial arrived 0.81 ns before the registers' mean (run 135).
+set registers [concat {*}$scan_twins]
 set leaves [dict create]
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -43,7 +46,7 @@ foreach net [[ord::get_db_block] getNets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver $iterm; continue }
         incr sinks
-        if {[[[$iterm getInst] getMaster] getName] in $clock_buffers} { set leaf 0 }
+        if {[[[$iterm getInst] getMaster] getName] ni $registers} { set leaf 0 }
     }
     if {!$leaf || $driver eq "" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} continue
     lassign [$driver getAvgXY] ok x y
@@ -51,12 +54,15 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # a register clock pin whose slew at the slow corner is over this leaves its leaf for the nearest
-# leaf of the same root that has room under the tree's fanout limit and a driver of one of the
-# strengths below. The limit is sign-off's clock slew bound at the typical corner, so the slow
-# corner's larger slews keep a margin. A moved pin adds wire to its new leaf: on a leaf driven by a
-# sg13g2_buf_2 one pin moved 174 um raised six pins to 222 ps (trial on run 118's layout).
+# register leaf of the same root that has room under the tree's fanout limit. The limit is
+# sign-off's clock slew bound at the typical corner, so the slow corner's larger slews keep a
+# margin. A moved pin adds wire to its new leaf: on a leaf driven by an sg13g2_buf_2 one pin moved
+# 174 um raised six pins to 222 ps (trial on run 118's layout), so beyond eco_clock_near the leaf's
+# driver must be one of eco_clock_drivers, and no pin moves farther than eco_clock_reach.
 set eco_clock_slew 0.150
 set eco_clock_drivers {sg13g2_buf_8 sg13g2_buf_16}
+set eco_clock_near 100.0
+set eco_clock_reach 250.0
 remove_fillers
 global_route -start_incremental
 # the pins are listed before any move, since a moved net's parasitics are then estimated
@@ -70,7 +76,7 @@ foreach {pin slew} $far {
     set iterm [sta::sta_to_db_pin $pin]
     set from [$iterm getNet]
     if {![dict exists $leaves [$from getName]]} {
-        puts "signoff_rc_eco: [get_full_name $pin] at $slew ns is not on a leaf of the tree"
+        puts "signoff_rc_eco: [get_full_name $pin] at $slew ns is not on a register leaf of the tree"
         exit 1
     }
     set root [lindex [dict get $leaves [$from getName]] 0]
@@ -79,12 +85,12 @@ foreach {pin slew} $far {
     foreach {name leaf} $leaves {
         lassign $leaf leaf_root x y sinks master
         if {$name eq [$from getName] || $leaf_root ne $root || $sinks >= $clock_leaves} continue
-        if {$master ni $eco_clock_drivers} continue
         set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$distance > $eco_clock_near * 1000 && $master ni $eco_clock_drivers} continue
         if {$best eq "" || $distance < $best_distance} { set best $name; set best_distance $distance }
     }
-    if {$best eq ""} {
-        puts "signoff_rc_eco: no leaf of $root has room for [get_full_name $pin]"
+    if {$best eq "" || $best_distance > $eco_clock_reach * 1000} {
+        puts "signoff_rc_eco: no register leaf of $root within $eco_clock_reach um has room for [get_full_name $pin]"
         exit 1
     }
     $iterm disconnect
