@@ -1,9 +1,21 @@
 Jerome-WFS release notes
 ========================
 
-This manual gives the history of each signed-off release of Jerome-WFS, newest first, then the project's own scripts that ``make signoff`` runs after the sign-off command, and continuous integration. Every figure names the run that measured it; the runs are listed in the run table, and each run that decided something has a record of its own. Release 1.4 is the version that ships, in three configurations: the block ``jerome_wfs``, the three-mode derivative ``jerome_wfs_m3`` (first released as 1.2) and the 143 MHz speed grade ``jerome_wfs_143`` (first released as 1.3, signed off as 1.3.1). Release 1.1 (``jerome_wfs_eco1``) was a metal-only ECO of the block on the 1.0 layout. The README gives the targets of release 1.4 against the figures of run 108, what is open and the known weaknesses.
+This manual gives the history of each signed-off release of Jerome-WFS, newest first, then the project's own scripts that ``make signoff`` runs after the sign-off command, and continuous integration. Every figure names the run that measured it; the runs are listed in the run table, and each run that decided something has a record of its own. Release 1.4.1 is the version that ships, in three configurations (the block as released in 1.4): the block ``jerome_wfs``, the three-mode derivative ``jerome_wfs_m3`` (first released as 1.2) and the 143 MHz speed grade ``jerome_wfs_143`` (first released as 1.3, signed off as 1.3.1). Release 1.1 (``jerome_wfs_eco1``) was a metal-only ECO of the block on the 1.0 layout. The README gives the targets against the figures of the release runs, what is open and the known weaknesses.
 
 Files are named as they were at each release. The pending list, signoff/pending at the releases, has been tb/pending since commit 3c0103c.
+
+Release 1.4.1
+-------------
+
+Version 1.4.1 gives the derivative and the speed grade of release 1.4 their register fanout limit and the speed grade its sign-off. The block stays release 1.4, with the same final DEF.
+
+- Register fanout. Release 1.4's grid verdict reads the pitch register px in the same cycle, so u_config_regs.px[11] drove 18 loads in the derivative and 17 in the speed grade (limit 16). Their patches now give the grid check px_check, a copy of px that the same write loads, and both were laid out again (runs 117 and 118) with 16 loads at most.
+- Speed grade ECO round. Sign-off of run 118's layout failed two items in run 131: max_cap30907/X at 328.6 fF (limit 300 fF at the slow corner) and 410 ps of slew at three register clock pins (limit 150 ps at the typical corner). Both came from the last detailed route of the finish round, which nothing had read on sign-off's parasitics. The speed grade's flow now ends with flow/signoff_rc_eco.tcl, an ECO round on the finished layout's parasitics as sign-off extracts them (specification, Speed grade at 143 MHz). It moved four register clock pins to register leaves near them and resized max_cap30907 to an sg13g2_buf_2 (run 140).
+
+Neither change reaches a port: the host sees the derivative and the speed grade as in release 1.4. Run 131, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 4d9ee78, signed off the block and the derivative (``SIGNOFF PASS jerome_wfs`` and ``SIGNOFF PASS jerome_wfs_m3``, 30 passed each; not applicable: frozen, rebuilt, levels, faults) and failed the speed grade on the two items above. SPEED_RELEASE_RUN
+
+For chip integration the derivative's and the speed grade's views are written anew from their layouts (integration notes). Pins, outline, ports, modes and port budgets in ns are unchanged.
 
 Release 1.4
 -----------

@@ -467,7 +467,7 @@ The placed figures come before any timing repair, when the long host and control
 
 Last repair round. On the routed layout, sign-off found the host stage's answer from far tile 1 short by 0.187 ns at the slow corner (run 70), where the flow's own extraction gave +0.327 ns. The gates of the OR tree there drive 0.3 pF with 1 ns slews. Sign-off's capacitance is 1.12 times the extraction's at the slow corner, and it weighs most on such nets. The finish stage of the speed grade therefore repairs once more before the fill, on the parasitics that the hand-off views use. These are sign-off's parasitics, written by flow/extract.tcl from a DEF of the routed database, one file per corner. The round resized 57 cells and added 13 buffers (run 73), and the sign-off slack then passes at every corner and mode (run 74).
 
-ECO round on the finished layout. The finish round's own changes are routed after it has read the parasitics, so a net that the last detailed route takes round a crowded stretch is not seen there. On release 1.4.1's layout (run 118) sign-off found two such nets (run 131): the output of max_cap30907, an sg13g2_buf_1 whose net ran 1,898 um from tile 1 over tile 3's SRAM to the channel and back to the east strip (328.6 fF at the slow corner, limit 300 fF), and the clock leaf clknet_leaf_669_clk_core, whose buffer in tile 1 reached three engine_address registers of tile 3 over 2,663 um of wire (410 ps of slew at the typical corner, limit 150 ps). The speed grade's flow therefore ends with an ECO round on the finished layout (flow/signoff_rc_eco.tcl). It reads the parasitics of the finished layout as flow/extract.tcl writes them for sign-off. Every register clock pin with more than 150 ps of slew at the slow corner moves to the nearest leaf of the same root (the same clock gate, or the clock port), provided that leaf is driven by an sg13g2_buf_8 or sg13g2_buf_16 and has fewer than 8 sinks. The round then repairs limits, setup and hold as the finish round does, and routes the changes. On run 118's layout it moved four clock pins, the three engine_address registers to a leaf 7 to 27 um away and tile 2's host_read_done_c3 (189 ps) to a leaf 175 um away. It resized six cells, max_cap30907 to sg13g2_buf_2 (0.6 pF limit) among them, and added 3 buffers and 78 hold cells (run 134). On the hand-off parasitics of the result, no pin is over its capacitance limit and no register clock pin is over 150 ps at the slow corner.
+ECO round on the finished layout. The finish round's own changes are routed after it has read the parasitics, so a net that the last detailed route takes round a crowded stretch is not seen there. On release 1.4.1's layout (run 118) sign-off found two such nets (run 131): the output of max_cap30907, an sg13g2_buf_1 whose net ran 1,898 um from tile 1 over tile 3's SRAM to the channel and back to the east strip (328.6 fF at the slow corner, limit 300 fF), and the clock leaf clknet_leaf_669_clk_core, whose buffer in tile 1 reached three engine_address registers of tile 3 over 2,663 um of wire (410 ps of slew at the typical corner, limit 150 ps). The speed grade's flow therefore ends with an ECO round on the finished layout (flow/signoff_rc_eco.tcl). It reads the parasitics of the finished layout as flow/extract.tcl writes them for sign-off. Every register clock pin with more than 150 ps of slew at the slow corner moves to the nearest register leaf of the same root (the same clock gate, or the clock port): a leaf whose sinks are all registers, with fewer than 8 of them, and beyond 100 um one driven by an sg13g2_buf_8 or sg13g2_buf_16, within 250 um at most. Leaves that also clock an SRAM are left out, because the SRAM branch is built 0.85 ns ahead: a first version of the round moved the three registers onto tile 3's SRAM leaf, where they arrived 0.81 ns before the registers' mean (runs 134 and 135). The round then repairs limits, setup and hold as the finish round does, and routes the changes. On run 118's layout it moves four clock pins (run 140): the three engine_address registers to the leaf of their sibling address registers, 40 to 73 um away, where they arrive with them, and tile 2's host_read_done_c3 (189 ps) to a leaf with an sg13g2_buf_16 175 um away. It resizes five cells, max_cap30907 to sg13g2_buf_2 (0.6 pF limit) among them, and adds 3 buffers and 17 hold cells. On the hand-off parasitics of the result, no pin is over its capacitance limit and no register clock pin is over 150 ps at the slow corner.
 
 =============== ============== ============== ==============
 Run 74 (ns)     slow, 125 C    typical, 25 C  fast, -40 C

@@ -187,4 +187,17 @@ Run  Commit            What                                            Stage rea
                                                                        clocks, electrical                off
 132  4d9ee78           CI script on a clean clone of 4d9ee78           CI, pass in 25 minutes            n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
 133  4d9ee78           ECO trial: speed grade's max_cap30907 to buf_2  ECO, routed, not signed off       +0.139 flow                  0              +0.077     none      0           r18_release_1_4_1.rst
+134  c37956b           speed grade's ECO round on sign-off's RC        ECO stage, routed                 +0.139 flow                  0              +0.081     none      0           r18_release_1_4_1.rst
+135  c37956b           speed grade's clocks and electrical             both pass; skew 1.009 ns          n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+136  c37956b           speed grade's figures recorded                  17 figures                        +0.117 sign-off              0              +0.090     none      n/a         r18_release_1_4_1.rst
+137  c37956b           speed grade's own checks and tests              all pass (layout of run 134)      n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+138  c37956b           speed grade's views, their check and test       views agree, test fails each      n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+                                                                       damage
+139  94ea1e0           release run of run 134's layout                 stopped at slack, layout changed  n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+140  57d8c0a           ECO round, register leaves only                 ECO stage, routed                 +0.139 flow                  0              +0.077     none      0           r18_release_1_4_1.rst
+141  57d8c0a           speed grade's figures recorded                  RECORD                            n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+142  57d8c0a           speed grade's own checks and tests              all pass                          n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+143  57d8c0a           speed grade's views, their check and test       views agree, test fails each      n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+                                                                       damage
+144  57d8c0a           clean clone: make released-defs and its test    three DEFs equal, test fails      n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================

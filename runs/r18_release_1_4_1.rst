@@ -90,3 +90,14 @@ The buffer max_cap30907 is an sg13g2_buf_1 (limit 0.3 pF) that the flow judged o
 ECO trial (run 133): flow/eco.tcl with an edit script ``replace_cell [get_cells max_cap30907] sg13g2_buf_2`` on the speed grade's routed database, eight threads, gave no router violation and no antenna report line, with the flow's slack unchanged (+0.139 ns setup, +0.077 ns hold). It was not signed off, the clock leaf was not mended, and neither is part of the build.
 
 Continuous integration's script passed in 25 minutes on a clean clone of commit 4d9ee78 with an empty HOME (run 132, ``CI EXIT 0``).
+
+ECO round on sign-off's parasitics (runs 134 to 143)
+----------------------------------------------------
+
+Cause. The speed grade's finish round repairs on the routed layout's parasitics as sign-off extracts them, then routes its own changes, and nothing reads those parasitics again. On the hand-off extraction of run 118's final DEF (the views' slow file) the flow's timer reproduced both failures of run 131: max_cap30907/X at 0.33 pF against 0.30, and four register clock pins over 150 ps at the slow corner, the three engine_address registers of tile 3 at 491 ps and tile 2's host_read_done_c3 at 189 ps (all other register clock pins under 150 ps). The flow's own extraction gave max_cap30907's net 299.8 fF, the hand-off extraction 326.1 fF. The net runs 1,898 um, west on Metal5 over tile 3's SRAM to the channel at x = 2,273 um and back to the east strip, for two pins 250 um apart. The clock leaf clknet_leaf_669_clk_core has 2,663 um of wire for eight pins, three of them 290 um away across tile 3's SRAM.
+
+Fix. flow/signoff_rc_eco.tcl, a stage of the speed grade alone after its finish, which now writes to build/jerome_wfs_143/flow/finish. make extracts the finished DEF with flow/extract.tcl into finish/final_rc, and the round reads those files, moves every register clock pin over 150 ps at the slow corner to the nearest register leaf of the same root with room, repairs as the finish round does, and routes. The finish in its new folder rebuilt run 131's DEF exactly (8a72e528...).
+
+Run 134, the first version, moved the three engine_address pins to the nearest leaf with an sg13g2_buf_8 or buf_16 driver, clknet_leaf_37_clk_core, which also clocks tile 3's SRAM. A trial before it had taken the nearest leaf of any driver, and an sg13g2_buf_2 leaf that took host_read_done_c3 from 174 um away rose to 222 ps on all six pins, on the hand-off parasitics. Run 135 (``--only clocks,electrical`` on run 134's layout) passed both: 0 capacitance pins over, a clock slew of 64.3 ps at most. But its clock skew figure was 1.009 ns: the three pins arrived at 1.877 ns on the SRAM branch, which is built 0.85 ns ahead, against a register mean of 2.690 ns. The record run 136 and the own checks and views (runs 137 and 138) passed on that layout. The release run 139 on a clean clone of 94ea1e0 was stopped after its slack item, because the layout was to change.
+
+Run 140 keeps to leaves whose sinks are all registers, and allows a weaker driver only within 100 um. The three pins join clknet_leaf_675_clk_core with their sibling address registers (an sg13g2_buf_2 40 to 73 um away), and host_read_done_c3 joins clknet_leaf_670_clk_core (an sg13g2_buf_16 175 um away). The repairs resized five cells (max_cap30907 and load_slew13777 to sg13g2_buf_2, rebuffer6825 to sg13g2_inv_2, among them), added max_cap36804 to max_cap36806 and 17 hold cells, and the router ended with 0 violations and no unrouted net. The flow's own timing gives +0.139 ns setup and +0.077 ns hold. On the hand-off extraction of its DEF the flow's timer, with scan_en held at 0 as sign-off holds it, gives +0.115 ns setup and +0.084 ns hold, no capacitance over its limit, no register clock pin over 150 ps, and the moved pins at 3.008 ns beside engine_address[0] of their leaf at 3.006 ns (slow corner, rising edge). Final DEF 9ad951d9..., now in flow/released_defs.sha256.

@@ -20,19 +20,19 @@ jerome_wfs_143,bench_frame_interval_cycles,262144
 jerome_wfs_143,bench_frames_start_ns,837250
 jerome_wfs_143,bench_raw_latency_cycles,2
 jerome_wfs_143,bench_record_latency_cycles,566
-jerome_wfs_143,cell_area_um2,2.41946e+06
+jerome_wfs_143,cell_area_um2,2.41895e+06
 jerome_wfs_143,core_area_um2,6.18417e+06
 jerome_wfs_143,die_area_um2,6.29555e+06
 jerome_wfs_143,excepted_endpoints,3178
 jerome_wfs_143,exceptions,20
-jerome_wfs_143,hold_slack_ns,0.089544
+jerome_wfs_143,hold_slack_ns,0.084055
 jerome_wfs_143,max_delays_ns,25
 jerome_wfs_143,period_ns,7
-jerome_wfs_143,power_mw,69.5655
+jerome_wfs_143,power_mw,69.5651
 jerome_wfs_143,setup_slack_ns,0.116898
 jerome_wfs_143,synth_cells,101880
 jerome_wfs_143,timed_endpoints,85656
-jerome_wfs_143,wire_length_um,9.26947e+06
+jerome_wfs_143,wire_length_um,9.26773e+06
 jerome_wfs_eco1,bench_frame_interval_cycles,262144
 jerome_wfs_eco1,bench_frames_start_ns,820265
 jerome_wfs_eco1,bench_raw_latency_cycles,2
