@@ -234,9 +234,9 @@ The 16 scan chains hold 425 to 928 flops each, 14,339 in all, with chain 15 on c
 143 MHz speed grade
 -------------------
 
-``jerome_wfs_143`` (release 1.4.1) is the block's module ``jerome_wfs`` with clk_core at 7.0 ns (142.9 MHz). It is built from the block's sources, the RTL of release 1.0 with release 1.1's and release 1.4's patches, and then the speed grade's own patch (specification, Speed grade at 143 MHz). Its ports, outline (die 3160.32 x 1992.06 um) and abstract are those of the block. So are its pins in name, layer and rectangle, which are placed from the table written from the 1.1 final DEF (flow/jerome_wfs_pins.txt), as the block's are. Run 118's final DEF matches that table in every signal pin. The speed grade therefore takes the same slot in the chip, and the chip netlist that instantiates the block takes it unchanged. The pin table under Outline and pins applies as it stands. ``make speed-views`` writes the hand-off views from the speed grade's own layout to build/jerome_wfs_143/flow/views, with the same files and checks as for the block.
+``jerome_wfs_143`` (release 1.4.1) is the block's module ``jerome_wfs`` with clk_core at 7.0 ns (142.9 MHz). It is built from the block's sources, the RTL of release 1.0 with release 1.1's and release 1.4's patches, and then the speed grade's own patch (specification, Speed grade at 143 MHz). Its ports, outline (die 3160.32 x 1992.06 um) and abstract are those of the block. So are its pins in name, layer and rectangle, which are placed from the table written from the 1.1 final DEF (flow/jerome_wfs_pins.txt), as the block's are. The final DEF after its ECO round (run 140) matches that table in every signal pin (run 142). The speed grade therefore takes the same slot in the chip, and the chip netlist that instantiates the block takes it unchanged. The pin table under Outline and pins applies as it stands. ``make speed-views`` writes the hand-off views from the speed grade's own layout to build/jerome_wfs_143/flow/views, with the same files and checks as for the block.
 
-Every port outcome is that of the block. The items that concern the chip compare as follows, the speed grade's figures from release 1.4.1's layout (run 118), its clock report (run 129) and sign-off's record run on it (run 130):
+Every port outcome is that of the block. The items that concern the chip compare as follows, the speed grade's figures from release 1.4.1's layout after its ECO round (run 140), its clock report (run 147), sign-off's record run on it (run 141) and its release run (run 145):
 
 =================================== ================================ ==================================
 Item                                Block, release 1.4               Speed grade
@@ -249,23 +249,22 @@ port budgets (ns)                   pixel 3.2, raw-frame 3.6,        the same
 bounds on scan_in, scan_out and     8.0 ns                           7.0 ns
 rst_* in func mode
 SRAM clock pins ahead of the        about 0.4 ns at the slow         built 0.85 ns ahead, 0.86 ns at
-registers                           corner (run 108)                 the slow corner (runs 129, 130)
+registers                           corner (run 108)                 the slow corner (run 147)
 record latency, full 32 x 32 grid   557 cycles                       566 cycles (bench workload at
                                                                      7.0 ns), at most 640
 host access to a bank word          the block's cycles               two core cycles more
-power on the workload               61.1 mW at 125 MHz (clock        69.7 mW at 142.9 MHz (clock
-                                    16.4 mW, run 108)                17.8 mW, run 130)
+power on the workload               61.1 mW at 125 MHz (clock        69.6 mW at 142.9 MHz (clock
+                                    16.4 mW, run 108)                17.7 mW, run 141)
 clock latency, slow corner          2.704 ns mean at the             2.690 ns mean at the registers
-                                    registers, spread 0.267 ns       (run 130), spread 0.420 ns
-                                    (run 108)                        (run 129)
-static IR drop, VDD and VSS         0.090% and 0.118% (run 108)      0.048% and 0.093% (release 1.3,
-                                                                     run 75)
+                                    registers, spread 0.267 ns       (run 145), spread 0.344 ns
+                                    (run 108)                        (run 147)
+static IR drop, VDD and VSS         0.090% and 0.118% (run 108)      0.075% and 0.071% (run 145)
 =================================== ================================ ==================================
 
-The speed grade's mean arrival is taken from run 130's func timing as for the derivative (Three-mode derivative), because that run did not include the clocks check. Its spread and SRAM pins are from ``make speed-clock-report``, which read the layout's own extraction (build/jerome_wfs_143/flow/final.spef) at both corners. clk_core reaches 19,478 registers and the twelve SRAMs, clk_ring 425 registers (run 129).
+The speed grade's mean arrival is sign-off's clocks figure from the release run (run 145). Its spread and SRAM pins are from ``make speed-clock-report``, which read the layout's own extraction (build/jerome_wfs_143/flow/final.spef) at both corners. clk_core reaches 19,478 registers and the twelve SRAMs, clk_ring 425 registers (run 147).
 
 Timing. The timing models and hand-off constraints of the speed grade are written from its own func constraints (constraints/jerome_wfs_143_func.sdc) at 7.0 ns, with the block's uncertainty and derates. The block's views therefore must not be used for it. As for the block, the budgets count from the mean clock arrival at the registers (Clocks, Port budgets). Each number in the hand-off constraints is a budget plus or minus the arrival at the reference register. These numbers, the clock latencies and spread, and the pin capacitances come from the speed grade's own layout and views. The block's figures given above do not carry over. The chip's neighbours at the block's ports keep the budgets in ns that they had, which now fall within a 7.0 ns period.
 
 Latency and host. As in the block, the raw-frame latency is exactly two cycles and the frame interval is 262,144 cycles. A record comes nine core cycles later than in the block, one cycle in the record load and eight in the divider. The record latency for a full grid is therefore 566 cycles, against 557. FRAMES and REC_DROPS count a record or a drop one cycle later. A host access to a window-table, slope or matrix word takes two more core cycles inside the block, one each way through the host stage. Register and counter accesses are unchanged. A ring access spans many core cycles and a response has no fixed latency, so the ring protocol and its outcomes are those of the block. The minimum reset length stays 120 ns with the func clocks. The host's wait of 40 core cycles after rst_core_n rises is 280 ns at 7.0 ns.
 
-Test, power and supply. The 16 scan chains, their ends and the shift mode are those of the block. The chain lengths come from the speed grade's scan stitch (build/jerome_wfs_143/flow/reports/scan_chains.txt). Power on the workload at 142.9 MHz is taken from sign-off's power check on the speed grade's layout, with every bench run at 7.0 ns. It is 69.7 mW at the typical corner, of which the clock takes 17.8 mW (run 130), against the block's 61.1 mW at 125 MHz (run 108). The supplies are on TopMetal1 as in the block, and TopMetal2 is left to the chip (a goal of the speed grade's sign-off). The static IR drop is held to the same 3% per rail.
+Test, power and supply. The 16 scan chains, their ends and the shift mode are those of the block. The chain lengths come from the speed grade's scan stitch (build/jerome_wfs_143/flow/reports/scan_chains.txt). Power on the workload at 142.9 MHz is taken from sign-off's power check on the speed grade's layout, with every bench run at 7.0 ns. It is 69.6 mW at the typical corner, of which the clock takes 17.7 mW (run 141), against the block's 61.1 mW at 125 MHz (run 108). The supplies are on TopMetal1 as in the block, and TopMetal2 is left to the chip (a goal of the speed grade's sign-off). The static IR drop is held to the same 3% per rail.

@@ -13,7 +13,20 @@ Version 1.4.1 gives the derivative and the speed grade of release 1.4 their regi
 - Register fanout. Release 1.4's grid verdict reads the pitch register px in the same cycle, so u_config_regs.px[11] drove 18 loads in the derivative and 17 in the speed grade (limit 16). Their patches now give the grid check px_check, a copy of px that the same write loads, and both were laid out again (runs 117 and 118) with 16 loads at most.
 - Speed grade ECO round. Sign-off of run 118's layout failed two items in run 131: max_cap30907/X at 328.6 fF (limit 300 fF at the slow corner) and 410 ps of slew at three register clock pins (limit 150 ps at the typical corner). Both came from the last detailed route of the finish round, which nothing had read on sign-off's parasitics. The speed grade's flow now ends with flow/signoff_rc_eco.tcl, an ECO round on the finished layout's parasitics as sign-off extracts them (specification, Speed grade at 143 MHz). It moved four register clock pins to register leaves near them and resized max_cap30907 to an sg13g2_buf_2 (run 140).
 
-Neither change reaches a port: the host sees the derivative and the speed grade as in release 1.4. Run 131, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 4d9ee78, signed off the block and the derivative (``SIGNOFF PASS jerome_wfs`` and ``SIGNOFF PASS jerome_wfs_m3``, 30 passed each; not applicable: frozen, rebuilt, levels, faults) and failed the speed grade on the two items above. SPEED_RELEASE_RUN
+Neither change reaches a port: the host sees the derivative and the speed grade as in release 1.4. Run 131, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 4d9ee78, signed off the block and the derivative (``SIGNOFF PASS jerome_wfs`` and ``SIGNOFF PASS jerome_wfs_m3``, 30 passed each; not applicable: frozen, rebuilt, levels, faults) and failed the speed grade on the two items above. The speed grade's layout was then mended as above.
+
+Run 145 rebuilt the three layouts on a clean clone of commit 57d8c0a with an empty build folder, beside the project's checkout, and found every final DEF equal to flow/released_defs.sha256 (run 144, whose test failed a DEF with one coordinate changed). Brought to commit a7a73ba, which changes records and documents only, it ran ``make signoff-speed SIGNOFF_FLAGS=--release``: ``SIGNOFF PASS jerome_wfs_143: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (61 minutes). DRC ran 590 rules with no marker, and LVS compared 252,241 instances, 127,670 nets and 1,267 ports. The record check found the figures that run 141 recorded.
+
+=============== ====== =========== =========== =========== ======== ======== ====================== ==========
+Release 1.4.1   Run    func setup  func hold   shift setup Power    Skew     IR drop, VDD and VSS   DRC, LVS
+                       (ns)        (ns)        (ns)        (mW)     (ns)
+=============== ====== =========== =========== =========== ======== ======== ====================== ==========
+block (1.4)     131    +0.551      +0.067      +4.681      61.1     0.267    0.090%, 0.118%         0, clean
+derivative      131    +0.774      +0.071      +5.277      54.5     0.227    0.063%, 0.065%         0, clean
+speed grade     145    +0.117      +0.084      +4.782      69.6     0.328    0.075%, 0.071%         0, clean
+=============== ====== =========== =========== =========== ======== ======== ====================== ==========
+
+The own scripts and their tests on damaged inputs passed on all three layouts (runs 131 and 145), and the hand-off views of all three agree with their layouts. Continuous integration's script passed in 37 minutes on a clean clone of commit a7a73ba with an empty HOME (run 146).
 
 For chip integration the derivative's and the speed grade's views are written anew from their layouts (integration notes). Pins, outline, ports, modes and port budgets in ns are unchanged.
 

@@ -195,9 +195,13 @@ Run  Commit            What                                            Stage rea
                                                                        damage
 139  94ea1e0           release run of run 134's layout                 stopped at slack, layout changed  n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
 140  57d8c0a           ECO round, register leaves only                 ECO stage, routed                 +0.139 flow                  0              +0.077     none      0           r18_release_1_4_1.rst
-141  57d8c0a           speed grade's figures recorded                  RECORD                            n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+141  57d8c0a           speed grade's figures recorded                  17 figures                        +0.117 sign-off              0              +0.084     none      n/a         r18_release_1_4_1.rst
 142  57d8c0a           speed grade's own checks and tests              all pass                          n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
 143  57d8c0a           speed grade's views, their check and test       views agree, test fails each      n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
                                                                        damage
-144  57d8c0a           clean clone: make released-defs and its test    three DEFs equal, test fails      n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+144  57d8c0a           clean clone: make released-defs and its test    three DEFs equal, damage found    n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+145  57d8c0a, a7a73ba  make signoff-speed --release, clean clone       speed grade PASS, checks, views   +0.117 sign-off              0              +0.084     none      0           r18_release_1_4_1.rst
+146  a7a73ba           CI script on a clean clone of a7a73ba           CI, pass in 37 minutes            n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+147  57d8c0a           speed grade's clock report                      spread 0.344 ns, SRAMs 0.86 ns    n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
+                                                                       ahead
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================

@@ -101,3 +101,18 @@ Fix. flow/signoff_rc_eco.tcl, a stage of the speed grade alone after its finish,
 Run 134, the first version, moved the three engine_address pins to the nearest leaf with an sg13g2_buf_8 or buf_16 driver, clknet_leaf_37_clk_core, which also clocks tile 3's SRAM. A trial before it had taken the nearest leaf of any driver, and an sg13g2_buf_2 leaf that took host_read_done_c3 from 174 um away rose to 222 ps on all six pins, on the hand-off parasitics. Run 135 (``--only clocks,electrical`` on run 134's layout) passed both: 0 capacitance pins over, a clock slew of 64.3 ps at most. But its clock skew figure was 1.009 ns: the three pins arrived at 1.877 ns on the SRAM branch, which is built 0.85 ns ahead, against a register mean of 2.690 ns. The record run 136 and the own checks and views (runs 137 and 138) passed on that layout. The release run 139 on a clean clone of 94ea1e0 was stopped after its slack item, because the layout was to change.
 
 Run 140 keeps to leaves whose sinks are all registers, and allows a weaker driver only within 100 um. The three pins join clknet_leaf_675_clk_core with their sibling address registers (an sg13g2_buf_2 40 to 73 um away), and host_read_done_c3 joins clknet_leaf_670_clk_core (an sg13g2_buf_16 175 um away). The repairs resized five cells (max_cap30907 and load_slew13777 to sg13g2_buf_2, rebuffer6825 to sg13g2_inv_2, among them), added max_cap36804 to max_cap36806 and 17 hold cells, and the router ended with 0 violations and no unrouted net. The flow's own timing gives +0.139 ns setup and +0.077 ns hold. On the hand-off extraction of its DEF the flow's timer, with scan_en held at 0 as sign-off holds it, gives +0.115 ns setup and +0.084 ns hold, no capacitance over its limit, no register clock pin over 150 ps, and the moved pins at 3.008 ns beside engine_address[0] of their leaf at 3.006 ns (slow corner, rising edge). Final DEF 9ad951d9..., now in flow/released_defs.sha256.
+
+Release run of the speed grade (runs 144 to 147)
+------------------------------------------------
+
+Run 144 cloned commit 57d8c0a to a folder beside the project's checkout with an empty build folder and ran ``make -j3 released-defs`` and ``make released-defs-test``: the three final DEFs were rebuilt equal to flow/released_defs.sha256 (block c8c5695b..., derivative 7fffcf58..., speed grade 9ad951d9...), and the damaged DEF failed. The clone was then brought to commit a7a73ba, which adds run 141's figures to runs/signoff.csv and changes documents, and run 145 ran ``make released-defs`` (nothing rebuilt) and ``make signoff-speed SIGNOFF_FLAGS=--release``::
+
+    SIGNOFF PASS jerome_wfs_143: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    capacitance/func/slow_1p08V_125C 0 pins over; worst g_mode[1].u_mode_mac.u_bank.u_sram/A_DOUT[50] 13.43 fF (at most 64)
+    slew/func/typ_1p20V_25C 84.48 ps (at most 150), g_mode[3].u_mode_mac.engine_address[8]$_DFF_P_/CLK; 0 of 19903 pins over
+    setup/func/slow_1p08V_125C 0.1169 ns (at least 0), u_window_table.u_bank_even.u_sram/A_DOUT[63] to u_window_table.u_bank_even.rdata[63]$_DFF_P_/D
+
+Hold +0.084 ns, shift setup +4.782 ns, 69.6 mW (clock 17.7 mW), register clock skew 0.328 ns (0.482 ns in run 131), mean clk_core arrival 2.690 ns at the slow corner, IR drop 0.075% on VDD and 0.071% on VSS, DRC 590 rules with no marker, LVS clean on 252,241 instances. The record check found run 141's figures. The sign-off took 61 minutes; ``make speed-verify`` and the views with their check and test then passed in the same run. Run 147, ``make speed-clock-report`` on the same layout in the project's checkout, gave a clk_core spread of 0.344 ns over 19,478 registers and the twelve SRAM clock pins 0.86 ns ahead at the slow corner.
+
+Continuous integration's script passed in 37 minutes on a clean clone of commit a7a73ba with an empty HOME (run 146, ``CI EXIT 0``), beside run 145.
