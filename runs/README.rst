@@ -204,4 +204,6 @@ Run  Commit            What                                            Stage rea
 146  a7a73ba           CI script on a clean clone of a7a73ba           CI, pass in 37 minutes            n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
 147  57d8c0a           speed grade's clock report                      spread 0.344 ns, SRAMs 0.86 ns    n/a                          n/a            n/a        n/a       n/a         r18_release_1_4_1.rst
                                                                        ahead
+148  b992da0           kit's extra DRC rules, speed grade's GDS        DRC, pass in 131 minutes          n/a                          n/a            n/a        n/a       0           r18_release_1_4_1.rst
+149  b992da0           kit's extra DRC rules, derivative's GDS         DRC, pass in 81 minutes           n/a                          n/a            n/a        n/a       0           r18_release_1_4_1.rst
 ==== ================= =============================================== ================================= ============================ ============== ========== ========= =========== ========================

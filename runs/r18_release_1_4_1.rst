@@ -116,3 +116,5 @@ Run 144 cloned commit 57d8c0a to a folder beside the project's checkout with an 
 Hold +0.084 ns, shift setup +4.782 ns, 69.6 mW (clock 17.7 mW), register clock skew 0.328 ns (0.482 ns in run 131), mean clk_core arrival 2.690 ns at the slow corner, IR drop 0.075% on VDD and 0.071% on VSS, DRC 590 rules with no marker, LVS clean on 252,241 instances. The record check found run 141's figures. The sign-off took 61 minutes; ``make speed-verify`` and the views with their check and test then passed in the same run. Run 147, ``make speed-clock-report`` on the same layout in the project's checkout, gave a clk_core spread of 0.344 ns over 19,478 registers and the twelve SRAM clock pins 0.86 ns ahead at the slow corner.
 
 Continuous integration's script passed in 37 minutes on a clean clone of commit a7a73ba with an empty HOME (run 146, ``CI EXIT 0``), beside run 145.
+
+The kit's extra DRC rules (runs 148 and 149): ``signoff run ... --only drc`` without the release bars, on the speed grade's GDS of run 140's layout and the derivative's of run 117, side by side in the project's checkout: ``deck pass ran 862 KLayout rules`` with no marker on each, in 131 and 81 minutes. The SRAMs are black boxes there, and density is not checked.
